@@ -1,0 +1,249 @@
+Marker edge-placement engine
+============================
+
+The engine turns four marker streams of 16 bits per clock into four streams of
+16 shaped 8-bit samples per clock, for a 2.24 GS/s waveform generator. Each
+marker transition is moved by its own descriptor (a delay of 0 to 7 samples
+and a fraction in 1/32 sample) and drawn with a step response taken from a
+table. The block runs on one clock, ``clk``, at 140 MHz (7.142 ns), a
+sixteenth of the DAC rate, and is built on IHP SG13G2 as four hardened
+partitions of one design, ``epe_channel``, under a top, ``epe_top``.
+
+What is seen at the ports, the packet format and the table formats are given
+in the interface specification (Interface). This document gives the
+implementation: levels, pipeline, floorplan, clocking, scan and power.
+
+Names
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - item
+     - name
+   * - levels
+     - ``epe_channel`` (partition, instances ``u_ch0`` to ``u_ch3``),
+       ``epe_top``
+   * - clock
+     - ``clk``: 7.142 ns in mode ``func``, 40 ns in mode ``shift``
+   * - reset
+     - ``rst_n``, active low, synchronous to ``clk``
+   * - modes
+     - ``func`` (``scan_en`` held at 0), ``shift`` (``scan_en`` held at 1)
+   * - corners
+     - ``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``. The SRAMs
+       have no -40 C view and are timed at the fast corner by their
+       ``fast_1p32V_m55C`` view.
+   * - sizing parameter
+     - ``TAPS``, taps per edge, 6 to 8, set to 8 (``rtl/epe_config.vh``)
+
+Partition ports
+---------------
+
+Every partition pin lies on the edge that faces the spine, inputs in its
+northern half and outputs in its southern half, in the order of the data
+flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 56
+
+   * - port
+     - width
+     - use
+   * - ``clk``, ``rst_n``
+     - 1 each
+     - clock on Metal5; reset as registered by the top
+   * - ``mk_data``, ``mk_run``, ``mk_first``
+     - 16, 1, 1
+     - the channel's marker word, whether it is a run word, and whether it is
+       the first of a run
+   * - ``tw_en``, ``tw_sel``, ``tw_addr``, ``tw_data``
+     - 1, 2, 8, 64
+     - table write: ``tw_sel`` 0 and 1 the descriptor banks (``tw_data`` bits
+       15 to 0), 2 both shape copies
+   * - ``sh_data``, ``sh_run``, ``sh_err``
+     - 128, 1, 1
+     - shaped word, its run bit, and the marker-rule error of its word
+   * - ``scan_en``, ``scan_in``, ``scan_out``
+     - 1, 4, 4
+     - four scan chains
+
+Channel data path
+-----------------
+
+Each word carries its ``run`` and ``first`` bits from P1 to P8. An edge slot
+holds an edge's lane (0 to 15), polarity and valid bit. Pulses are at least
+eight samples long, so a word holds at most two transitions, and at most two
+edges overlap any output lane.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 66
+
+   * - stage
+     - register
+     - work
+   * - P1
+     - ``in_q``
+     - marker word with its ``run`` and ``first`` bits, at the pins
+   * - P2
+     - edge slots
+     - transitions against the marker level; the first is kept, the second
+       only where the word's count is even; the edge index advances by the
+       number kept; marker-rule error for more than two
+   * - P3
+     - descriptor SRAM input latch
+     - edge index ``n`` reads bank ``n mod 2`` at address ``(n / 2) mod 256``;
+       the two slots of one word always hit different banks
+   * - P4
+     - ``desc_q`` at the SRAM pins
+     - descriptor: ``frac`` [4:0], ``delay`` [7:5], ``slew`` [10:8]
+   * - P5
+     - shape SRAM input latch, ``last_q``
+     - time ``t = (lane + delay) x 32 + frac``, 10 bits; placement
+       ``t0' = max(t0, last + S)``, ``t1' = min(735, max(t1, t0' + S))`` with
+       ``S = 32 x TAPS``; ``last_q`` holds the latest placement less 512 and
+       saturates at -512; shape address ``{slew, t'[4:0]}``
+   * - P6
+     - ``shape_q`` at the SRAM pins
+     - ``TAPS`` taps of 8 bits per edge, copy 0 for slot 0, copy 1 for slot 1
+   * - P7
+     - windows
+     - each edge's taps shifted to lane ``t'[9:5]`` (0 to 22) of a 32-lane
+       window, with the settled levels on either side; a fall uses 255 minus
+       each tap
+   * - P8
+     - ``out_q``, ``carry_q``
+     - lanes 0 to 15 merged with the carry of the previous word, a slot only
+       where its valid bit is set; the upper half kept as the next carry
+
+Merge rule. Each edge is merged into the running curve by the maximum for a
+rise and the minimum for a fall. Placement keeps every edge at least ``TAPS``
+samples after its predecessor, so the predecessor has reached its settled
+level before the next edge begins. The pulse therefore reaches full level,
+with one peak and no step, notch or runt, however the descriptors of a legal
+pulse are chosen.
+
+Placement range. An edge at lane ``l`` has ``t`` at most ``32 l + 255``. By
+induction over the edges of a legal marker (transitions at least eight lanes
+apart), the placement never exceeds ``32 l + 255`` either, so every placed
+edge starts in lanes 0 to 22 and its taps end by lane 29. The limit of 735 in
+the second slot only acts on illegal markers, whose pulses are shorter than
+eight samples.
+
+Run state. The state of a run (P2 edge index, P5 ``last_q``) restarts when
+the word marked ``first`` reaches that stage, not at the ``START``, so words
+still in the pipeline finish with their own state. The P2 marker level and
+the P8 carry continue from the settled idle level, which is 0 after reset, so
+a run that starts where the previous one ended high draws no false edge, and
+descriptor 0 always belongs to the first real transition of the run.
+
+Idle output. P8 is clocked for one more word after the run bit falls, and
+loads ``out_q`` with the carry, which the flush word has settled. ``sh_data``
+then holds the settled level in every lane while the channel is idle, even
+where the run was stopped from another stream and its last sample word spilled
+into the flush word.
+
+SRAMs. Both SRAM outputs go straight into a register placed at the macro
+pins. Clock to output at the slow corner is about 5.2 ns, 5.7 ns with the
+derates, so no logic can stand between. A table write takes the SRAM port for
+one cycle; the read enables come from the slots' valid bits, and the two never
+meet (Interface, Concurrent requests).
+
+Top
+---
+
+``epe_top`` registers ``mk_data``, ``mk_tag`` and ``rst_n`` at the north pins.
+The input registers of ``mk_*`` and the two bus stages have no reset, so the
+first word sampled with ``rst_n`` high is kept; the control behind them is
+reset.
+
+- ``epe_cfg_decode``, one per channel, decodes headers and payload words on
+  its stream, assembles table writes and drives the channel's ``tw_*``
+  register, and flags packet errors.
+- ``epe_run_ctrl`` combines the ``START`` and ``STOP`` masks of all four
+  streams, keeps each channel's word kind (idle, first, running, flush) and
+  held level, and drives each channel's ``mk_data``, ``mk_run`` and
+  ``mk_first`` from the input register. Non-sample run words and flush words
+  are replaced by 16 copies of the held level.
+- ``epe_bus_pipe``: ``sbus_in`` to ``sbus_out`` through exactly two registers,
+  the first near the north pins, the second near the south pins.
+- Output registers for ``sh_data``, ``sh_run`` and ``sh_err`` near the south
+  pins. ``sh_err`` is sticky: each bit collects its channel's marker-rule
+  errors and packet errors until reset.
+
+Latency from ``mk_data`` to ``sh_data``, counted in registers: top input 1,
+partition P1 to P8 8, top output 1, 10 in all, the same on every channel. Two
+spare stages remain within the limit of 12. A table write passes the decoder's
+register and the partition's table-write register and lands in the SRAM at the
+third edge after its last payload word is sampled.
+
+Floorplan
+---------
+
+The die holds two columns of two partitions beside a north-south spine:
+``u_ch0`` north-west and ``u_ch2`` south-west in R0, ``u_ch1`` and ``u_ch3``
+on the east in MY, so every partition's pins face the spine. The channel
+between the two partitions of a column is 20 um wide and holds no cells.
+
+A partition is about 1,100 x 920 um at 48% utilization. The shape copies
+(784.5 x 118.8 um) lie along the north and south edges at the far end from the
+spine, and the descriptor banks (236.8 x 118.8 um) beside them at the spine
+end, all with their pins facing the logic band between the two rows. Data
+enters at the spine edge, passes the descriptor banks, runs away from the
+spine to the shape copies, and the merged word returns to the spine edge.
+
+The spine is about 700 um wide, set by the 1,308 pins on its south edge. Its
+input registers lie at the north end, the second bus stage and the output
+registers at the south end, and the decoders and run control near the north
+partitions. The die is about 2,940 x 1,890 um. Outlines are set from the first
+placed cell area and then frozen.
+
+Clock, scan and power
+---------------------
+
+The clock enters at the middle of the spine's north edge. Trunk nets, from the
+root to the last buffer before the leaves, run on Metal4 and Metal5 at double
+width and spacing at both levels. Each partition's tree is balanced by the top
+against the latency that its timing views give. Clock nets have at most 0.4 ns
+of transition and data nets 0.8 ns, at every corner.
+
+Every flop is a scan flop. Clock gates (``sg13g2_slgcp_1`` behind
+``epe_clock_gate``, test enable on ``scan_en``) gate each stage's registers by
+the run bit of the word entering the stage, and each edge slot's 256 window
+bits in P7 by its valid bit. The run, valid and polarity bits are clocked with
+their stage's free clock, so a stage whose data is held still passes a cleared
+run or valid bit on. Every gate enable includes the registered reset, so the
+synchronous reset reaches every gated flop. The SRAM clocks and the
+table-write registers are not gated; the SRAMs use their own enables. Chains
+are stitched by placement, four per partition and four in the top, at most
+1,000 flops each.
+
+The reset must be held for at least 16 cycles. The top registers ``rst_n``
+and each partition registers it again, so a partition leaves reset one clock
+after the top.
+
+Partitions route signals on Metal1 to Metal5, with their grid on Metal5 and
+TopMetal1 and supply pins on TopMetal1. The SRAMs' Metal4 supply pins are
+crossed by Metal5 straps. The top routes signals up to TopMetal1 and carries
+power on TopMetal2, joined to the partitions' TopMetal1 pins. The spine's
+cells get Metal1 rails and vertical TopMetal1 straps joined to TopMetal2.
+Static drop is 1.5% inside a partition and 0.5% at the top, 2% in all.
+
+Port budgets count from the mean clock arrival at the port registers, so the
+top balances its north and south port registers as one group, within 2% of
+the period of their mean at every corner, and the partitions' insertion delay
+does not enter the budgets.
+
+End of life
+-----------
+
+Each mode's constraints set the specification's on-chip variation: 5% early
+and late on cells and nets. One script, handed over with the partition views,
+tightens the kit and changes nothing else: it multiplies the late cell derate
+in force by 1.05 for aging (1.1025 here), sets the transition limits of 0.8
+and 0.4 ns, and defines the non-default rule for trunk nets. Every mode's
+constraints and every flow stage read it. Setup is signed off at the slow
+corner and hold at the fast corner with these derates.
