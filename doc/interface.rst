@@ -180,8 +180,8 @@ Shape entry ``a`` holds the step response for slew ``a[7:5]`` at phase
 ``a[4:0]`` (in 1/32 sample). It holds ``TAPS`` taps of 8 bits, tap ``i`` in bits
 ``8i+7`` to ``8i`` of the 64-bit entry. Tap ``i`` is the level, from 0 to 255,
 of a rising edge in the ``i``-th lane from the lane in which the edge is placed.
-Bits above ``8 x TAPS`` are written as 0 and ignored. ``TAPS`` is 8 in this
-build.
+Bits above ``8 x TAPS`` are not used for shaping, and their content is
+undefined. ``TAPS`` is 8 in this build.
 
 Packets
 ~~~~~~~
@@ -203,13 +203,13 @@ later ``START`` begins.
 Packet errors
 ~~~~~~~~~~~~~
 
-Each of these sets ``sh_err`` of the stream's channel, and the word has no
-other effect:
+Each of these sets ``sh_err`` of the stream's channel. The word writes
+nothing, and like every word that is not an accepted payload word it closes
+the open packet:
 
 - a reserved tag, or a header with a reserved opcode;
 - a ``DESC_WR`` or ``SHAPE_WR`` header, or a payload word, while the channel's
-  word is a run word (see `Runs`_); a payload word so dropped also closes the
-  packet;
+  word is a run word (see `Runs`_);
 - a payload word with no packet open;
 - a shape packet closed with an incomplete group. The words of that group are
   discarded. The error is counted on the word that closes the packet.
@@ -343,9 +343,9 @@ every run at once without a flush word. It clears the marker level, edge
 index, placement and carry of every channel, every open packet and every
 error bit. It does not change the tables or the sample bus registers.
 
-The outputs ``sh_data``, ``sh_run`` and ``sh_err`` are 0 from the second edge
-after the first low sample of ``rst_n`` until words sampled after the reset
-reach them. The first word sampled with ``rst_n`` high is accepted like any
+The outputs ``sh_data``, ``sh_run`` and ``sh_err`` are 0 after the first edge
+that follows the first low sample of ``rst_n``, and stay 0 until words sampled
+after the reset reach them. The first word sampled with ``rst_n`` high is accepted like any
 later word: a ``START`` header in it makes the next word the first of a run. A
 table write whose last payload word was sampled before the first low sample
 of ``rst_n`` completes. Words sampled while ``rst_n`` is low are ignored.
