@@ -62,7 +62,7 @@ flow.
    * - ``tw_en``, ``tw_sel``, ``tw_addr``, ``tw_data``
      - 1, 2, 8, 64
      - table write: ``tw_sel`` 0 and 1 the descriptor banks (``tw_data`` bits
-       15 to 0), 2 both shape copies
+       15 to 0), 2 both shape copies, 3 nothing
    * - ``sh_data``, ``sh_run``, ``sh_err``
      - 128, 1, 1
      - shaped word, its run bit, and the marker-rule error of its word
@@ -73,7 +73,8 @@ flow.
 Channel data path
 -----------------
 
-Each word carries its ``run`` and ``first`` bits from P1 to P8. An edge slot
+Each word carries its ``run`` bit from P1 to P8, and its ``first`` bit to
+P5, the last stage that restarts on it. An edge slot
 holds an edge's lane (0 to 15), polarity and valid bit. Pulses are at least
 eight samples long, so a word holds at most two transitions, and at most two
 edges overlap any output lane.
@@ -104,8 +105,9 @@ edges overlap any output lane.
      - shape SRAM input latch, ``last_q``
      - time ``t = (lane + delay) x 32 + frac``, 10 bits; placement
        ``t0' = max(t0, last + S)``, ``t1' = min(735, max(t1, t0' + S))`` with
-       ``S = 32 x TAPS``; ``last_q`` holds the latest placement less 512 and
-       saturates at -512; shape address ``{slew, t'[4:0]}``
+       ``S = 32 x TAPS``; ``last_q`` holds the earliest start allowed to the
+       next word's first edge, the latest placement plus ``S`` less 512,
+       floored at 0; shape address ``{slew, t'[4:0]}``
    * - P6
      - ``shape_q`` at the SRAM pins
      - ``TAPS`` taps of 8 bits per edge, copy 0 for slot 0, copy 1 for slot 1
@@ -140,9 +142,9 @@ the P8 carry continue from the settled idle level, which is 0 after reset, so
 a run that starts where the previous one ended high draws no false edge, and
 descriptor 0 always belongs to the first real transition of the run.
 
-Idle output. P8 is clocked for one more word after the run bit falls, and
-loads ``out_q`` with the carry, which the flush word has settled. ``sh_data``
-then holds the settled level in every lane while the channel is idle, even
+Idle output. ``out_q`` is clocked for one more word after the run bit falls,
+and loads the carry, which the flush word has settled and which is not
+clocked again. ``sh_data`` then holds the settled level in every lane while the channel is idle, even
 where the run was stopped from another stream and its last sample word spilled
 into the flush word.
 
