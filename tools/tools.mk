@@ -1,0 +1,24 @@
+# tool commands, which rules outside tools/ reach only through these variables
+
+THREADS ?= 8
+export THREADS
+
+SYNTH := gatesyn
+SYNTH_SCRIPT := tools/synth.tcl
+PNR := laypnr
+EQUIV := eqcheck
+SIM := poppy
+OPENROAD := openroad
+STA := sta
+
+# $(call synthesize,LEVEL,FOLDER,LOG)
+synthesize = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) > $(3) 2>&1 || { tail -40 $(3); exit 1; }
+
+# $(call layout,SCRIPT,LOG): a layout script in a session of its own
+layout = $(PNR) -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
+
+# $(call equivalence,LEVEL,NETLIST,SYNTHESIS FOLDER,FOLDER)
+equivalence = tools/equiv.sh $(1) $(2) $(3) $(4)
+
+# the commands that print each tool's version, for tools/README.rst
+tool_versions = for tool in $(SYNTH) $(PNR) $(EQUIV) $(SIM); do $$tool --version 2>&1 | head -1; done
