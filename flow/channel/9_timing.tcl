@@ -1,0 +1,24 @@
+source flow/common/stage.tcl
+source flow/channel/config.tcl
+
+# one corner and one mode in each session, as at sign-off
+set corner $::env(CORNER)
+set mode $::env(MODE)
+stage_open [list $corner] [set sdc_$mode]
+estimate_parasitics -placement
+
+set prefix $::env(STAGE_DIR)/${mode}_$corner
+if {$corner eq "fast"} {
+    set side min
+} else {
+    set side max
+}
+report_worst_slack -$side -digits 3 > $prefix.summary.rpt
+report_tns -$side -digits 3 >> $prefix.summary.rpt
+report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 \
+    -fields {slew capacitance fanout input_pins} -digits 3 > $prefix.paths.rpt
+report_checks -path_delay $side -group_path_count 200 -format end -digits 3 > $prefix.ends.rpt
+report_checks -path_delay $side -from [all_inputs -no_clocks] -digits 3 > $prefix.inputs.rpt
+report_checks -path_delay $side -to [all_outputs] -digits 3 > $prefix.outputs.rpt
+write_sdc -digits 4 $prefix.sdc
+report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $prefix.electrical.rpt

@@ -1,0 +1,18 @@
+source flow/common/stage.tcl
+source flow/channel/config.tcl
+
+# CORNER is lef for the abstract, else the corner of a timing view
+set corner $::env(CORNER)
+set folder $::env(STAGE_DIR)
+
+if {$corner eq "lef"} {
+    read_db $::env(STAGE_IN)
+    write_abstract_lef -bloat_occupied_layers $folder/$design.lef
+} else {
+    # a driving cell on the clock port would enter every arc of the view
+    set no_driving_cell 1
+    stage_open [list $corner] $sdc_func
+    estimate_parasitics -placement
+    lassign [dict get $kit_corners $corner] cells
+    write_timing_model -corner $corner -library_name ${design}_$cells $folder/${design}_$cells.lib
+}

@@ -1,0 +1,73 @@
+proc check_unconstrained {} {
+    with_output_to_variable text {
+        check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops
+    }
+    puts -nonewline $text
+    if {[string trim $text] ne ""} {
+        error "check_setup finds unconstrained, unclocked or looped points"
+    }
+}
+
+# every macro inside the core, on the manufacturing grid, fixed and apart from the others
+proc check_macros {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set grid [[ord::get_db_tech] getManufacturingGrid]
+    set macros [lmap inst [$block getInsts] {
+        if {![$inst isBlock]} continue
+        set inst
+    }]
+    if {![llength $macros]} {
+        error "no macro found"
+    }
+    foreach inst $macros {
+        set name [$inst getName]
+        set box [$inst getBBox]
+        if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+            error "macro $name is not fixed ([$inst getPlacementStatus])"
+        }
+        if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin]
+            || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+            error "macro $name lies outside the core"
+        }
+        lassign [$inst getLocation] x y
+        if {$x % $grid || $y % $grid} {
+            error "macro $name is off the manufacturing grid"
+        }
+        foreach other $macros {
+            if {$other eq $inst} continue
+            set obox [$other getBBox]
+            if {[$box xMin] < [$obox xMax] && [$obox xMin] < [$box xMax]
+                && [$box yMin] < [$obox yMax] && [$obox yMin] < [$box yMax]} {
+                error "macros $name and [$other getName] overlap"
+            }
+        }
+    }
+}
+
+# every supply pin on a supply net; with a legal placement also each supply net in one
+# piece, since cells off the rails are cut off from it
+proc check_supplies {{legal 1}} {
+    set block [ord::get_db_block]
+    set open 0
+    foreach inst [$block getInsts] {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] ni {POWER GROUND}} continue
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne [$iterm getSigType]} {
+                incr open
+                if {$open <= 10} {
+                    puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+                }
+            }
+        }
+    }
+    if {$open} {
+        error "$open supply pins are not on a supply net"
+    }
+    foreach net [$block getNets] {
+        if {$legal && [$net getSigType] in {POWER GROUND}} {
+            check_power_grid -net [$net getName]
+        }
+    }
+}

@@ -1,0 +1,40 @@
+# top epe_top: four partitions around a north-south spine
+set design epe_top
+set sdc_func constraints/epe_top.func.sdc
+set corners {slow fast}
+set partition epe_channel
+set partition_views $::env(PARTITION_VIEWS)
+
+# floorplan: two columns of two partitions beside the spine, die from the partition
+# outline; the core reaches past the partitions, rows lie in the spine alone
+set spine_width 700.0
+set channel_height 20.0
+set margin_x 20.0
+set margin_y 15.0
+set core_space 5.0
+set spine_halo 10.0
+set site CoreSite
+
+# pins: one track apart on Metal2 and Metal4 by turns, within the spine
+set pin_slot 0.48
+set pin_layers {Metal2 Metal4}
+
+# power grid: Metal1 rails, TopMetal1 straps over the spine, TopMetal2 across the die
+set rail_width 0.44
+set strap_layer TopMetal1
+set strap_width 6.0
+set strap_pitch 40.0
+set top_strap_layer TopMetal2
+set top_strap_width 10.0
+set top_strap_pitch 60.0
+set top_strap_offset 20.0
+set rail_via_columns 2
+
+# placement: port registers in bands at the pins, filled to band_density
+set band_density 0.5
+set place_density 0.6
+set scan_chains 4
+set scan_first_port 16
+
+# routing
+set signal_layers Metal2-TopMetal1

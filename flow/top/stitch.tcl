@@ -1,0 +1,51 @@
+# the top's chains, each from its scan_in pin on the north edge through one column of
+# the spine's flops, north to south, to its scan_out pin on the south edge
+set flops [lmap inst [$block getInsts] {
+    if {![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} continue
+    set box [$inst getBBox]
+    list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}]
+set flops [lsort -integer -index 1 $flops]
+set total [llength $flops]
+
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set port [expr {$scan_first_port + $chain}]
+    set first [expr {$chain * $total / $scan_chains}]
+    set last [expr {($chain + 1) * $total / $scan_chains - 1}]
+    set members [lsort -integer -decreasing -index 2 [lrange $flops $first $last]]
+
+    set scan_in [$block findBTerm "scan_in\[$port\]"]
+    set scan_out [$block findBTerm "scan_out\[$port\]"]
+    set previous [$scan_in getNet]
+    if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "scan_in_$port"]
+        $scan_in connect $previous
+    }
+    foreach entry $members {
+        set flop [lindex $entry 0]
+        set scan_data [$flop findITerm SCD]
+        $scan_data disconnect
+        $scan_data connect $previous
+        set previous [[$flop findITerm Q] getNet]
+    }
+
+    # the RTL ties the port low through a buffer, which now takes the last flop
+    set driver NULL
+    foreach iterm [[$scan_out getNet] getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+        }
+    }
+    if {$driver eq "NULL" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} {
+        error "scan_out\[$port\] has no buffer to take the chain"
+    }
+    set input [$driver findITerm A]
+    set constant [$input getNet]
+    $input disconnect
+    $input connect $previous
+    if {[llength [$constant getITerms]] == 1} {
+        odb::dbInst_destroy [[lindex [$constant getITerms] 0] getInst]
+        odb::dbNet_destroy $constant
+    }
+    puts "stitch: chain from scan_in\[$port\] to scan_out\[$port\], [llength $members] flops"
+}

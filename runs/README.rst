@@ -1,0 +1,80 @@
+Runs
+====
+
+Runs of the partition flow of ``epe_channel``, judged at placement. Setup is
+timed at ``slow_1p08V_125C`` in mode ``func`` with 5% OCV, the aging derate
+(late cells 1.1025) and 0.2 ns of uncertainty, hold at ``fast_1p32V_m40C``
+with 0.05 ns, both on ideal clocks and on wires estimated from the placement.
+The overflow is that of a global route run by hand on the placed database,
+since the flow has no routing stage yet, and no run has a DRC count.
+Area is that of the cells and the four SRAMs, with the utilization of the core
+in brackets.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 16 12 8 6 8 8 7 15 14
+
+   * - run
+     - netlist
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold WNS (ns)
+     - overflow
+     - DRC
+     - area (um2)
+     - record
+   * - c01
+     - stand-in, 5,694 cells
+     - timing at placement
+     - +0.584
+     - 0
+     - -0.130
+     - not run
+     - not run
+     - 366,620 (36%)
+     -
+   * - c02
+     - channel RTL, 7,355 cells
+     - timing at placement
+     - +0.709
+     - 0
+     - -0.150
+     - not run
+     - not run
+     - 382,819 (38.2%)
+     - c02_outline
+   * - c03
+     - channel RTL, 7,355 cells
+     - timing at placement
+     - +0.724
+     - 0
+     - -0.166
+     - 0
+     - not run
+     - 382,014 (47.8%)
+     - c02_outline
+   * - c04
+     - four faulty copies
+     - stopped as meant
+     -
+     -
+     -
+     -
+     -
+     -
+     - c04_faults
+   * - c05
+     - channel RTL, 7,427 cells
+     - timing at placement
+     - +0.762
+     - 0
+     - -0.203
+     - 0
+     - not run
+     - 384,668 (48.0%)
+     - c05_placed
+
+c01 ran a stand-in with the partition's ports and SRAMs, built under
+``build/f1`` before the RTL arrived, to bring every stage up end to end. Its
+figures say nothing of the design.
