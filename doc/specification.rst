@@ -190,7 +190,13 @@ The die holds two columns of two partitions beside a north-south spine:
 on the east in MY, so every partition's pins face the spine. The channel
 between the two partitions of a column is 20 um wide and holds no cells.
 
-A partition is about 1,100 x 920 um at 48% utilization. The shape copies
+A partition is 1,059.84 x 756 um at 48% utilization. The width is one macro
+row with a 38.6 um gap between its two macros. The height was set from the
+first placed cell area (141,075 um2 of cells and 242,615 um2 of SRAM need
+799,354 um2 of core at 48%) and rounded up to 200 rows, and is now frozen.
+The plan's estimate of 14,000 cells and 240,000 um2 per partition was high:
+synthesis gives about 7,400 cells at ``TAPS`` = 8, the largest value allowed.
+The shape copies
 (784.5 x 118.8 um) lie along the north and south edges at the far end from the
 spine, and the descriptor banks (236.8 x 118.8 um) beside them at the spine
 end, all with their pins facing the logic band between the two rows. Data
