@@ -28,7 +28,7 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/epe_model.sv",
-  "macros": ["RM_IHPSG13_1P_256x16_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": ["epe_channel", "RM_IHPSG13_1P_256x16_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
   "platform": "ihp-sg13g2",
   "flow": {"config": "flow/top/config.tcl", "sdc": ["constraints/epe_top.func.sdc"]},
   "goal": {"figure": "bench_samples_per_clock", "claimed": 16},

@@ -68,3 +68,68 @@ Every input is driven by ``sg13g2_buf_4`` and every output loads 20 fF, as at
 the top. The timing views of the partition are written from the same
 constraints with ``no_driving_cell`` set to 1, because a driving cell on
 ``clk`` would be counted into every arc of the view.
+
+Top floorplan
+-------------
+
+The die holds two columns of two partitions on either side of the spine. Its
+size follows from the partition outline, the spine width, the channel between
+the partitions of a column and a margin to the die edge. Margins, channel and
+spine are rounded to the top's tracks (0.48 um across the spine, 0.42 um along
+it), so that the partitions' pins lie on the top's tracks in both
+orientations.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - item
+     - plan (um)
+     - frozen partition (um)
+   * - partition
+     - 1,100 x 920
+     - 1,059.84 x 756.00
+   * - spine
+     - 700
+     - 699.84
+   * - channel between partitions
+     - 20
+     - 20.16
+   * - margin, west and east
+     - 20
+     - 20.16
+   * - margin, north and south
+     - 15
+     - 15.12
+   * - die width, 2 partitions + spine + 2 margins
+     - 2,940
+     - 2,859.84
+   * - die height, 2 partitions + channel + 2 margins
+     - 1,890
+     - 1,562.40
+
+The spine width is set by its south edge. Its 1,308 output pins and the empty
+slot below ``clk`` take 1,309 slots of one track (0.48 um), on Metal2 and
+Metal4 by turns, so that the pins of one layer are two tracks apart. That is
+628.32 um, which leaves 35.76 um on either side within the spine, of which
+10 um next to each partition holds no rows. The 863 input pins on the north
+edge take 414.24 um, centred on ``clk`` in the middle of the spine. Each bit
+of ``sbus_in`` lies straight above the same bit of ``sbus_out``, and the
+marker streams and samples of the west channels lie west of the bus.
+
+The core reaches 5 um from the die edge, since the partitions must lie inside
+it, but rows exist only in the spine. The channels carry placement blockages
+as well.
+
+The port registers lie in bands across the spine, each as deep as its cells
+need at a density of 0.5. In run t05 the north band (input registers and the
+first bus stage, with their port buffers) is 175.2 um deep, the control band
+below it (decoders and run control) 80.7 um and the south band (second bus
+stage and output registers) 282.0 um. The control band lies beside the north
+partitions' input pins (y 1,169 to 1,407 um).
+
+The power grid has TopMetal2 straps of 10 um at a pitch of 60 um across the
+whole die, which cover 33% of the layer, above its minimum density of 25%.
+They meet the partitions' TopMetal1 supply pins directly. In the spine,
+TopMetal1 straps of 6 um at a pitch of 40 um (16 pairs) join the Metal1 rails
+to TopMetal2 and cover 28% of the spine's TopMetal1.

@@ -203,11 +203,11 @@ end, all with their pins facing the logic band between the two rows. Data
 enters at the spine edge, passes the descriptor banks, runs away from the
 spine to the shape copies, and the merged word returns to the spine edge.
 
-The spine is about 700 um wide, set by the 1,308 pins on its south edge. Its
+The spine is 699.84 um wide, set by the 1,308 pins on its south edge. Its
 input registers lie at the north end, the second bus stage and the output
 registers at the south end, and the decoders and run control near the north
-partitions. The die is about 2,940 x 1,890 um. Outlines are set from the first
-placed cell area and then frozen.
+partitions. The die is 2,859.84 x 1,562.40 um, derived from the frozen
+partition outline in the integration notes (Top floorplan).
 
 Clock, scan and power
 ---------------------

@@ -74,7 +74,61 @@ in brackets.
      - not run
      - 384,668 (48.0%)
      - c05_placed
+   * - t01
+     - top, trial netlist, stand-in views
+     - top placement
+     - +1.280
+     - 0
+     - not judged
+     - not run
+     - not run
+     -
+     - t01_top_floorplan
+   * - t02
+     - top RTL, 4,384 cells, stand-in views
+     - top placement
+     - +0.600
+     - 0
+     - not judged
+     - not run
+     - not run
+     -
+     - t01_top_floorplan
+   * - t03
+     - top RTL, 4,384 cells, c05 views
+     - top placement
+     - +1.884
+     - 0
+     - +0.147
+     - 49,178
+     - not run
+     - 221,945 (21.3%)
+     - t05_spine_congestion
+   * - t04
+     - top RTL, 4,384 cells, c05 views
+     - top placement
+     - +1.915
+     - 0
+     - +0.147
+     - 20,519
+     - not run
+     - not kept
+     - t05_spine_congestion
+   * - t05
+     - top RTL, 4,384 cells, c05 views
+     - top placement
+     - +2.293
+     - 0
+     - +0.087
+     - 94
+     - not run
+     - 223,033 (21.4%)
+     - t05_spine_congestion
 
 c01 ran a stand-in with the partition's ports and SRAMs, built under
 ``build/f1`` before the RTL arrived, to bring every stage up end to end. Its
 figures say nothing of the design.
+
+t01 to t05 are runs of the top's flow. Their area is that of the top's own
+cells, with the utilization of the spine's rows in brackets, and their trial
+global route takes the platform's layer adjustment of 0.05.

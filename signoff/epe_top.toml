@@ -2,8 +2,8 @@ include = "signoff/epe_top.limits.toml"
 design = "designs/epe_top.json"
 
 [files]
-synth = "build/epe_top/synth.v"
-def = "build/epe_top/final.def"
+synth = "build/epe_top/1_synth/epe_top.v"
+def = "build/epe_top/6_detail_place/6_detail_place.def"
 gds = "build/epe_top/final.gds"
 
 [[mode]]
@@ -22,6 +22,9 @@ reason = "every flop becomes a scan flop after the floorplan, and the chains are
 
 [[macro]]
 name = "epe_channel"
+lef = "build/epe_channel/abstract/epe_channel.lef"
+gds = "build/epe_channel/final/epe_channel.gds"
+lib = { slow = "build/epe_channel/abstract/epe_channel_slow_1p08V_125C.lib", typical = "build/epe_channel/abstract/epe_channel_typ_1p20V_25C.lib", fast = "build/epe_channel/abstract/epe_channel_fast_1p32V_m40C.lib" }
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x16_c2_bm_bist"

@@ -2,7 +2,6 @@ source flow/top/views.tcl
 
 top_open
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 lassign [spine_box] spine_x0 spine_y0 spine_x1 spine_y1
 
 # scan flops named for each register or instance in the list, each of which must have some
@@ -23,11 +22,40 @@ proc flops_named {stems} {
     return $found
 }
 
-# a region across the spine from y_edge, deep enough for its flops at band_density
-proc make_band {name flops y_edge direction} {
+# a band's cells: its flops, each gate that drives a flop and nothing else, and each
+# port buffer behind a flop; cells outside every band are kept out of them all
+proc band_cells {flops} {
+    set cells $flops
+    foreach flop $flops {
+        set data [[$flop findITerm D] getNet]
+        set loads [lmap iterm [$data getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set iterm
+        }]
+        foreach iterm [$data getITerms] {
+            set driver [$iterm getInst]
+            if {[$iterm isOutputSignal] && [llength $loads] == 1 && ![llength [$data getBTerms]]
+                && ![[$driver getMaster] isSequential] && ![[$driver getMaster] isBlock]} {
+                lappend cells $driver
+            }
+        }
+        foreach iterm [[[$flop findITerm Q] getNet] getITerms] {
+            set load [$iterm getInst]
+            if {$load eq $flop || ![string match sg13g2_buf_* [[$load getMaster] getName]]} continue
+            set out [[$load findITerm X] getNet]
+            if {$out ne "NULL" && [llength [$out getBTerms]]} {
+                lappend cells $load
+            }
+        }
+    }
+    return [lsort -unique $cells]
+}
+
+# a region across the spine from y_edge, deep enough for its cells at band_density
+proc make_band {name cells y_edge direction} {
     upvar spine_x0 x0 spine_x1 x1
     set area 0.0
-    foreach inst $flops {
+    foreach inst $cells {
         set master [$inst getMaster]
         set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
     }
@@ -44,26 +72,32 @@ proc make_band {name flops y_edge direction} {
     $region setRegionType INCLUSIVE
     odb::dbBox_create $region $x0 $y0 $x1 $y1
     set group [odb::dbGroup_create $region $name]
-    foreach inst $flops {
+    foreach inst $cells {
         $group addInst $inst
     }
     set dbu [$block getDbUnitsPerMicron]
-    puts [format "place: %s holds %d flops in y %.1f to %.1f um" $name [llength $flops] \
+    puts [format "place: %s holds %d cells in y %.1f to %.1f um" $name [llength $cells] \
         [expr {$y0 / double($dbu)}] [expr {$y1 / double($dbu)}]]
     return [list $y0 $y1]
 }
 
+# port buffers first, so that they join the bands of their registers
+buffer_ports
+
 # port registers in bands at their pins; the decoders and the run control just below
 # the north band, beside the north partitions' inputs
-set north [flops_named {mk_q mk_tag_q rst_n_q u_bus.north_q}]
-set south [flops_named {sh_data_q sh_run_q sh_err_q u_bus.south_q}]
-set control [flops_named {u_dec0 u_dec1 u_dec2 u_dec3 u_run}]
-lassign [make_band north_ports $north $spine_y1 down] north_y0 north_y1
-lassign [make_band south_ports $south $spine_y0 up] south_y0 south_y1
+set north [band_cells [flops_named {mk_q mk_tag_q rst_n_q u_bus.north_q}]]
+set south [band_cells [flops_named {sh_data_q sh_run_q sh_err_q u_bus.south_q}]]
+set control [band_cells [flops_named {u_dec0 u_dec1 u_dec2 u_dec3 u_run}]]
+lassign [make_band north_ports $north $spine_y1 down] north_y0
+make_band south_ports $south $spine_y0 up
 make_band control $control $north_y0 down
 
 global_placement -timing_driven -density $place_density
 
 source flow/top/stitch.tcl
+
+global_connect
+check_supplies 0
 
 stage_save

@@ -2,9 +2,8 @@ source flow/top/views.tcl
 
 top_open
 
-# port buffers, then slew, load and fanout. scan_en is held by case analysis, which
-# keeps its net out of repair, so the case is lifted while its buffer tree is built.
-buffer_ports
+# slew, load and fanout. scan_en is held by case analysis, which keeps its net out of
+# repair, so the case is lifted while its buffer tree is built.
 estimate_parasitics -placement
 unset_case_analysis [get_ports scan_en]
 repair_design
@@ -36,7 +35,11 @@ if {[llength $lines]} {
         if {![llength $port] || ![string match scan_out* $name]} {
             error "unconstrained endpoint $name"
         }
-        foreach pin [get_fanin -to $port -flat -startpoints_only] {
+        set sources [get_fanin -to $port -flat -startpoints_only]
+        if {![llength $sources]} {
+            error "unconstrained endpoint $name, driven by no pin"
+        }
+        foreach pin $sources {
             set inst [get_cells -of_objects $pin]
             if {[get_property [get_lib_cells -of_objects $inst] name] ne $partition
                 || [llength [get_timing_edges -to $pin]]} {

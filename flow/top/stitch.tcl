@@ -6,6 +6,7 @@ set flops [lmap inst [$block getInsts] {
     list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }]
 set flops [lsort -integer -index 1 $flops]
+set port_buffer [[ord::get_db] findMaster sg13g2_buf_1]
 set total [llength $flops]
 
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -16,11 +17,24 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
 
     set scan_in [$block findBTerm "scan_in\[$port\]"]
     set scan_out [$block findBTerm "scan_out\[$port\]"]
-    set previous [$scan_in getNet]
-    if {$previous eq "NULL"} {
-        set previous [odb::dbNet_create $block "scan_in_$port"]
-        $scan_in connect $previous
+    set port_net [$scan_in getNet]
+    if {$port_net eq "NULL"} {
+        set port_net [odb::dbNet_create $block "scan_in\[$port\]"]
+        $scan_in connect $port_net
     }
+
+    # the port had no load when the ports were buffered, so it gets its buffer here,
+    # at the head of the chain and in its band
+    set head [lindex $members 0 0]
+    set buffer [odb::dbInst_create $block $port_buffer "scan_in_buffer_$port"]
+    $buffer setLocation {*}[$head getLocation]
+    $buffer setPlacementStatus PLACED
+    if {[$head getGroup] ne "NULL"} {
+        [$head getGroup] addInst $buffer
+    }
+    [$buffer findITerm A] connect $port_net
+    set previous [odb::dbNet_create $block "scan_in_buffered_$port"]
+    [$buffer findITerm X] connect $previous
     foreach entry $members {
         set flop [lindex $entry 0]
         set scan_data [$flop findITerm SCD]

@@ -10,13 +10,13 @@ TOP_SETTINGS := flow/common/kit.tcl flow/common/stage.tcl flow/common/checks.tcl
 TOP_ENV = THREADS=$(TOP_THREADS) PARTITION_VIEWS=$(TOP_PARTITION_VIEWS)
 
 # synthesis, with the partitions as black boxes
-TOP_SYNTH_NETLIST := $(TOP)/1_synth/epe_top.v
+TOP_NETLIST := $(TOP)/1_synth/epe_top.v
 
-$(TOP)/1_synth/key: $(TOP_RTL) rtl/epe_config.vh designs/epe_top.json tools/synth.tcl tools/tools.mk \
+$(TOP)/1_synth/key: $(TOP_RTL) rtl/epe_config.vh designs/epe_top.json $(SYNTH_SCRIPT) tools/tools.mk \
     constraints/epe_top.func.sdc constraints/eol_derate.tcl flow/common/kit.tcl FORCE
 	$(call write_key,$(TOP_RTL))
 
-$(TOP_SYNTH_NETLIST): $(TOP)/1_synth/key
+$(TOP_NETLIST): $(TOP)/1_synth/key
 	THREADS=$(TOP_THREADS) $(call synthesize,epe_top,$(@D),$(@D)/synth.log)
 	cat $(@D)/cells.txt
 
@@ -30,7 +30,7 @@ $(TOP)/$(1)/$(1).odb $(TOP)/$(1)/$(1).def $(TOP)/$(1)/$(1).v &: $(TOP)/$(1)/key
 	$(TOP_ENV) STAGE_DIR=$(TOP)/$(1) STAGE_IN=$(2) $$(call layout,flow/top/$(1).tcl,$(TOP)/$(1)/$(1).log)
 endef
 
-$(eval $(call top_stage,2_floorplan,$(TOP_SYNTH_NETLIST),flow/top/pins.tcl))
+$(eval $(call top_stage,2_floorplan,$(TOP_NETLIST),flow/top/pins.tcl))
 $(eval $(call top_stage,3_scan,$(TOP)/2_floorplan/2_floorplan.odb))
 $(eval $(call top_stage,4_grid,$(TOP)/3_scan/3_scan.odb))
 $(eval $(call top_stage,5_global_place,$(TOP)/4_grid/4_grid.odb,flow/top/stitch.tcl))
@@ -51,7 +51,7 @@ $(TOP)/epe_top.png: $(TOP)/picture/key
 # targets
 .PHONY: top-synth top-floorplan top-place top-picture top-early
 
-top-synth: $(TOP_SYNTH_NETLIST)
+top-synth: $(TOP_NETLIST)
 
 top-floorplan: $(TOP)/4_grid/4_grid.odb
 
@@ -62,4 +62,4 @@ top-picture: $(TOP)/epe_top.png
 
 # constraints on the placed top, in a folder of its own beside the netlist's early run
 top-early: $(TOP)/6_detail_place/6_detail_place.def
-	signoff run signoff/epe_top.toml --early $< --out $(TOP)/early_place
+	signoff run -j $(TOP_THREADS) signoff/epe_top.toml --early $< --out $(TOP)/early_place
