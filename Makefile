@@ -17,6 +17,7 @@ define write_key
 endef
 
 include flow/channel/channel.mk
+include ci.mk
 
 # the top's netlist, where the top's own flow does not make it
 ifndef TOP_NETLIST

@@ -203,16 +203,18 @@ later ``START`` begins.
 Packet errors
 ~~~~~~~~~~~~~
 
-Each of these sets ``sh_err`` of the stream's channel. The word writes
-nothing, and like every word that is not an accepted payload word it closes
-the open packet:
+Each of these sets ``sh_err`` of the stream's channel. Like every word that
+is not an accepted payload word, the word closes the open packet:
 
 - a reserved tag, or a header with a reserved opcode;
 - a ``DESC_WR`` or ``SHAPE_WR`` header, or a payload word, while the channel's
   word is a run word (see `Runs`_);
 - a payload word with no packet open;
 - a shape packet closed with an incomplete group. The words of that group are
-  discarded. The error is counted on the word that closes the packet.
+  discarded. The error is counted on the word that closes the packet, which
+  otherwise acts as it would without the open packet.
+
+A word of the first three kinds writes nothing and starts or stops nothing.
 
 The error bit of ``sh_err`` rises two edges after the edge that samples the
 offending word, and stays high until reset.

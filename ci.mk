@@ -1,0 +1,25 @@
+# continuous integration, as the README gives it
+
+CI_OUT := build/ci
+CI_STEPS := bench-epe_channel bench-epe_top ci-channel early check-floorplan
+
+# function checks of each level: lock, design description, bench and mutants
+.PHONY: $(addprefix bench-,epe_channel epe_top)
+bench-%:
+	signoff run -j 4 signoff/$*.toml --only $(CI_CHECKS) --out $(CI_OUT)/$*
+
+CI_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: ci
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then \
+	    passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	  else \
+	    failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
+	  fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0

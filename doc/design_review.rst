@@ -1,0 +1,162 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading the requirements and the
+plan alone and working concrete cases through it. A second round worked more
+cases through the plan and the requirements. Each finding below gives the
+failing case, its severity, the fix or the reason for none, and the test or
+run that covers it. A finding whose test has not run yet says so.
+
+First round
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 26 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Reset held low at power-up closes every idle channel's data-path gate,
+       so the synchronous reset never clocks the gated flops and ``sh_run``
+       and ``sh_err`` come out unknown.
+     - high
+     - Every gate enable includes the registered reset. Minimum reset length
+       16 cycles.
+     - Bench run ``test=reset,seed=8``, and the power-up reset of every run.
+   * - R2
+     - A STOP with words in flight strands them in gated stages, and resetting
+       ``last_q`` and the carry at the START edge corrupts them (an old edge
+       at t = 735 clamps a new lane-0 edge).
+     - high
+     - ``run`` and ``first`` travel with each word. Each stage is gated by its
+       own word's run bit, and run state restarts when the first word reaches
+       the stage.
+     - Bench run ``test=restart,seed=3``.
+   * - R3
+     - The last word's spill stays in the carry and never leaves, so the output
+       ends at the wrong level.
+     - high
+     - STOP ends the run with one flush word at the held level, marked
+       ``sh_run``.
+     - Bench run ``test=run_end,seed=4``.
+   * - R4
+     - A header on a running stream is taken as samples. A mask of 0b0010 gives
+       a rise and a fall and shifts the edge index by two.
+     - high
+     - Non-sample words on a running stream pass as 16 copies of the held
+       level, with the run kept.
+     - Bench run ``test=streams,seed=5``.
+   * - R5
+     - The idle-channel gate stops the SRAM clocks, so a table write to an
+       idle channel is lost.
+     - high
+     - SRAM clocks and table-write registers are not gated. The SRAMs use
+       their own enables.
+     - Bench run ``test=tables,seed=2``.
+   * - R6
+     - TopMetal2 runs horizontally like the Metal1 rails, so no via stack joins
+       them, and a strap per rail is below TopMetal2's pitch. The top's cells
+       are unpowered.
+     - high
+     - The spine gets vertical TopMetal1 straps joined to the rails and to
+       TopMetal2, within the top's 0.5% drop.
+     - Top-level grid, drop and LVS checks of the sign-off. Not run yet.
+   * - R7
+     - A START that waits for writes to drain makes the first run word depend
+       on unrelated traffic and can lose a later STOP. START and STOP in one
+       cycle had no winner.
+     - medium
+     - START in word k starts word k+1. Writes land within three cycles,
+       before the first read of a run. STOP wins over START.
+     - Bench runs ``test=tables,seed=2`` and ``test=streams,seed=5``.
+   * - R8
+     - Gating a slot's window by its valid bit leaves the previous word's edge
+       in the register. With the valid bit also gated, the stale fall is
+       merged again.
+     - medium
+     - Only the 256 window bits are gated by valid. Valid and polarity are
+       clocked with the stage, and P8 merges a slot only when it is valid.
+     - Bench run ``test=edges,seed=6``.
+   * - R9
+     - The derate script also set OCV, though the requirement lets it add only
+       aging. With replacing derates, either the aging or the other blocks'
+       OCV is lost.
+     - medium
+     - OCV stays in each mode's constraints. The script multiplies the late
+       cell derate in force by 1.05 and sets only transitions and the trunk
+       rule besides.
+     - Sign-off constraint check, and the end-of-life report of the derates
+       as read in every mode and corner. Not run yet.
+   * - R10
+     - "First two kept" contradicts the odd and even rule. Rise, fall, rise in
+       one word leaves the output low while the marker is high.
+     - low
+     - P2 keeps the first transition, and the second only for an even count.
+       The edge index advances by the number kept.
+     - Bench runs ``test=edges,seed=6`` and ``test=errors,seed=7``.
+   * - R11
+     - The SRAMs have no -40 C view, so fast-corner hold at the SRAMs mixes
+       temperatures.
+     - low
+     - The fast corner uses the SRAMs' -55 C view, the nearest one shipped,
+       as the specification notes.
+     - Fast-corner sign-off run. Not run yet.
+   * - R12
+     - Port registers balanced to the partitions' insertion delay would leave
+       about 0.1 ns on 1,308 outputs and need hold padding on 861 inputs.
+     - medium, not taken as stated
+     - Budgets count from the mean clock arrival at the port registers, and
+       the top's port registers are balanced as one group within 2% of the
+       period of their mean.
+     - Top-level sign-off clock and constraint checks, and flat timing. Not
+       run yet.
+
+Second round
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 26 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - A STOP from another stream ends a run whose last sample word spills
+       into the flush word. P8 is then gated with the ramp in ``out_q``, and
+       ``sh_data`` repeats the ramp every clock instead of the settled level.
+     - high
+     - P8 is clocked for one more word after the run bit falls and loads
+       ``out_q`` from the settled carry.
+     - Bench run ``test=run_end,seed=4``.
+   * - S2
+     - The level from which a run starts was undefined. If it restarts at 0
+       after a run that ended high, the output drops and rises again without
+       shaping, and every later edge takes another descriptor.
+     - medium
+     - A first word restarts only the edge index and ``last_q``. The marker
+       level and the carry continue from the settled idle level, which is 0
+       after reset.
+     - Bench run ``test=restart,seed=3``.
+   * - S3
+     - A legal pulse whose rise is placed late (t = 255) and whose fall early
+       (t = 256) overlaps, and the minimum of the two curves is a runt.
+     - high
+     - Each edge is placed no earlier than its predecessor plus ``TAPS``
+       samples. Legal edges are eight lanes apart, so placements stay in lanes
+       0 to 22.
+     - Bench run ``test=run_end,seed=4``.
+   * - S4
+     - The first word sampled with ``rst_n`` high is cleared by the registered
+       reset still in force, so a START in it is lost without an error, and
+       the bus word of that edge too.
+     - medium
+     - The ``mk_*`` input registers and the bus registers have no reset. A
+       word sampled with ``rst_n`` high is accepted.
+     - Bench run ``test=reset,seed=8``.

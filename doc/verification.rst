@@ -1,0 +1,208 @@
+Verification
+============
+
+The engine is verified at the ports of ``epe_top`` by one self-checking
+testbench, ``epe_tb``, against a reference model written from the interface
+specification (Interface). The testbench drives the four marker streams, the
+sample bus and the reset, and compares every output bit in every cycle with
+the model once reset has acted. The same testbench serves the partition
+(``epe_channel``), which it reaches as ``dut.u_ch0`` to ``dut.u_ch3``.
+
+Reference model
+---------------
+
+The model (``epe_model_pkg``) is untimed. The testbench calls it once per
+rising edge with the word sampled on that edge, and it keeps the history of
+the last 16 edges. It holds one channel object per channel and the top's
+decoding around them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - part
+     - content
+   * - channel
+     - Descriptor and shape tables, marker level, edge index, latest
+       placement and carry. Shapes one run word by steps 1 to 5 of
+       Interface, Shaping, and sends the carry for an idle word.
+   * - packet decoding
+     - Open packet, start, count and shape group per stream. Table writes
+       take effect at once, which the interface allows because a write
+       lands before any later read.
+   * - run control
+     - The kind of each channel's next word (idle, first, running, flush),
+       from the combined ``START`` and ``STOP`` masks of all four streams.
+   * - error record
+     - The first packet error and the first marker-rule error of each
+       channel since the latest reset, and the record from before it.
+
+The model also counts the reads of every table entry and the reads of entries
+that were never loaded. A run that reads an unloaded entry fails, so every
+entry that a run uses is loaded through packets in that run, and the contents
+of the memories at power-up never matter.
+
+Testbench
+---------
+
+Inputs change at the falling edge of ``clk`` and outputs are compared at the
+next falling edge. Each stream carries one word per clock, taken in this
+order: a word placed by the test for that clock, the next word of a queued
+packet, a legal marker word while the channel runs, and otherwise a random
+sample word. Packets are queued whole. While ``rst_n`` is low every stream
+carries random words of random type, which the engine must ignore.
+
+The marker source of each channel keeps the pulse length, so generated words
+are legal (pulses of at least eight samples) across header words and idle
+gaps. Tests set its shortest and longest pulse, and place illegal words on
+purpose. Header arguments carry random bits where the interface says they are
+ignored, and descriptors carry random reserved bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - output
+     - compared
+     - expected value
+   * - ``sh_data``, ``sh_run``
+     - every cycle from the second edge after the first low ``rst_n``
+     - the shaped word of the word sampled nine edges before, and 0 from the
+       second edge of a reset until words sampled after it arrive
+   * - ``sh_err``
+     - as ``sh_data``
+     - packet errors from two edges after the offending word, marker-rule
+       errors from nine edges after it, held until the second edge of a
+       reset
+   * - ``sbus_out``
+     - every cycle from the second edge
+     - ``sbus_in`` sampled one edge before
+   * - all outputs
+     - as ``sh_data``
+     - no unknown bit, which a four-state simulation checks
+
+The edge after the first low sample of ``rst_n`` is not compared, because the
+interface leaves the outputs open there. Beside the model, the runs make
+these checks of their own:
+
+- An idle channel holds 0 or 255 in every lane for at least ten words after a
+  run ends (Interface, Runs).
+- An eight-sample pulse with a late rise and an early fall reaches full level
+  with one peak, which needs shape entries that end at 255.
+- The latency from the edge that samples a first word to the clock at which
+  ``sh_run`` is sampled high is equal on all channels and 10.
+- The ``sbus_in`` word of the first edge after reset appears on ``sbus_out``
+  two clocks later.
+
+Runs
+----
+
+Each run starts with a reset held for 16 to 30 cycles and ends with twenty
+idle cycles. The seed plusarg seeds every process that draws random numbers.
+A run prints a line for each group of checks, ``FIGURE cycles``, and
+``BENCH PASS`` or ``BENCH FAIL`` as its last line. A watchdog ends a run after
+12,000 cycles.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 8 52 20
+
+   * - plusargs
+     - cycles
+     - checks
+     - covers
+   * - ``+test=workload +seed=1``
+     - 4,000
+     - Every descriptor and shape entry loaded on four channels, then one
+       START for all and 2,400 words of random legal markers on each. Prints
+       the throughput and latency figures.
+     - Interface, Latency and throughput
+   * - ``+test=tables +seed=2``
+     - 2,300
+     - Both tables loaded whole through packets cut at random places, with
+       wrap at 512 and 256 and four payload words per shape entry. The last
+       payload word of stream 3 shares its word with the START of stream 0,
+       one word after the others' last payload. A run then reads every
+       descriptor and every shape entry of every channel. Entries are
+       rewritten while idle and read again.
+     - R5, R7, Interface, Packets
+   * - ``+test=restart +seed=3``
+     - 1,200
+     - On each channel, STOP then START after 1 to 10 words while the other
+       channels run. Each run ends with an edge placed at 735 and a clamped
+       edge in flight, and a run that ended high starts with an all-ones
+       word.
+     - R2, S2
+   * - ``+test=run_end +seed=4``
+     - 1,700
+     - Runs ending with spilling rises and falls, stopped from their own
+       stream and from another stream in the spilling word. Eight-sample
+       pulses with rise at delay 7, fraction 31 and fall at delay 0, fraction
+       0, within a word and across two words.
+     - R3, S1, S3
+   * - ``+test=streams +seed=5``
+     - 1,500
+     - START and STOP on two streams at once, STOP with START for one channel
+       in one word (live and not live), START for live channels, and 500
+       words of random headers on running and idle streams. Table writes in
+       the word of a START from another stream. Payload and table headers on
+       four running streams.
+     - R4, R7, Interface, Concurrent requests
+   * - ``+test=edges +seed=6``
+     - 2,500
+     - Idle channel ignores illegal words. Two-edge words followed by one-edge
+       words. Every two-transition lane pair from both edge index parities,
+       with short then long delays. Words with three, four and up to sixteen
+       transitions, and short pulses that reach the limit of 735.
+     - R8, R10, Interface, Shaping
+   * - ``+test=errors +seed=7``
+     - 2,100
+     - Reserved tag, each reserved opcode, payload without a header, shape
+       packets cut short (the group is discarded), table headers and payload
+       on first, running and flush words, dropped payloads that close their
+       packet, and the marker rule with the third transition in every lane.
+       A reset before each group, so each error's first cycle is compared.
+     - R10, Interface, Packet errors
+   * - ``+test=reset +seed=8``
+     - 1,250
+     - Power-up reset of 16 cycles with a START in the first word after it.
+       Resets of 16 cycles in mid-traffic, with a table write completed just
+       before, a shape group cut by the reset, an error word just before, and
+       idle channels at the high level. An access in the first word after
+       each reset.
+     - R1, S4, Interface, Reset
+   * - ``+test=random +seed=9``
+     - 3,300
+     - 2,400 words of mixed traffic: packets on idle streams, random START
+       and STOP, error words, illegal markers and random resets.
+     - all of the above
+   * - ``+test=random +seed=10``
+     - 3,300
+     - As above with another seed.
+     - all of the above
+
+Every run checks R1 at its power-up reset, with its outputs known and 0 from
+the second edge. Review findings R6, R9, R11 and R12 concern the layout,
+constraints and timing, which the sign-off checks.
+
+Figures
+-------
+
+The workload run (``test=workload,seed=1``) prints two figures.
+``samples_per_clock`` is the smallest count, over the four channels, of shaped
+samples that matched the model with ``sh_run`` high, per clock of the window
+from the first run word to the flush word. Exactly 16 is expected.
+``latency_cycles`` is the latency measured on each channel from the edge that
+samples the first run word, and must be 10 on every channel.
+
+Limits
+------
+
+The testbench does not drive scan (``scan_en`` is held low and ``scan_in``
+carries random bits) and does not check ``scan_out``. It never closes an
+incomplete shape packet with a word that has an effect of its own (a table
+header, ``START``, ``STOP``, or a sample word on a run word), and never sends a
+payload word right after a reserved tag or reserved opcode with a packet open.
+The interface allows two readings of "the word has no other effect" in these
+cases, and the model takes the one in which the closing word acts and a
+reserved word closes the packet.
