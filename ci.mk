@@ -4,11 +4,11 @@ CI_OUT := build/ci
 CI_STEPS := bench-epe_channel bench-epe_top ci-channel early check-floorplan
 
 # function checks of each level: lock, design description, bench and mutants
-.PHONY: $(addprefix bench-,epe_channel epe_top)
-bench-%:
-	signoff run -j 4 signoff/$*.toml --only $(CI_CHECKS) --out $(CI_OUT)/$*
-
 CI_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: bench-epe_channel bench-epe_top
+bench-epe_channel bench-epe_top:
+	signoff run -j 4 signoff/$(@:bench-%=%).toml --only $(CI_CHECKS) --out $(CI_OUT)/$(@:bench-%=%)
 
 .PHONY: ci
 ci:
