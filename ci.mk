@@ -3,8 +3,8 @@
 CI_OUT := build/ci
 CI_STEPS := bench-epe_channel bench-epe_top ci-channel early check-floorplan
 
-# function checks of each level: lock, design description, bench and mutants
-CI_CHECKS ?= lock,design,bench,mutants
+# function checks of each level: lock, design description, bench, coverage and mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: bench-epe_channel bench-epe_top
 bench-epe_channel bench-epe_top:
