@@ -203,6 +203,44 @@ carries random bits) and does not check ``scan_out``. It never closes an
 incomplete shape packet with a word that has an effect of its own (a table
 header, ``START``, ``STOP``, or a sample word on a run word), and never sends a
 payload word right after a reserved tag or reserved opcode with a packet open.
-The interface allows two readings of "the word has no other effect" in these
-cases, and the model takes the one in which the closing word acts and a
-reserved word closes the packet.
+The interface now states that the closing word acts and that a reserved word
+closes the packet, as the model does, but no run exercises these cases yet.
+
+Mutant survivors
+----------------
+
+The mutant runs of CI (commit 96ca845, ``make ci``) leave two survivors at
+each level, drawn among the control mutants. Each is listed here with the
+reason it cannot be seen at the ports under legal use. None was proved
+equivalent by the mutant check, so each stays a survivor.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 40 50
+
+   * - level, number
+     - change
+     - why no run sees it
+   * - top, 91
+     - the reset term of P2's gate enable inverted in ``u_ch3``
+     - P2's data registers are not cleared in reset, but P1 is, and the gate
+       then opens on every cycle, so the level and slots reload from the
+       cleared P1 on the first cycle after reset, before any run word can
+       reach P2.
+   * - top, 95
+     - the reset of P2's run bit lost in ``u_ch0``
+     - The run bit follows P1's run bit on the free clock, which reset
+       clears, so it is 0 one cycle into any reset of the specified 16
+       cycles.
+   * - channel, 101
+     - ``first`` ignored when P5 forms the placement bound
+     - A first word always follows a flush word or a reset. The flush word
+       has no edge and leaves the bound at 0, as reset does, so restarting it
+       at a first word changes nothing at the ports.
+   * - channel, 103
+     - the reset of P8's run bit lost
+     - As for top 95, one cycle into reset the bit follows its cleared input.
+
+Survivors 91, 95 and 103 would show only with a reset shorter than the
+specified minimum, which no run applies because the interface does not
+define it. Survivor 101 marks logic that the protocol never exercises.
