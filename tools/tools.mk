@@ -22,3 +22,7 @@ equivalence = tools/equiv.sh $(1) $(2) $(3) $(4)
 
 # the commands that print each tool's version, for tools/README.rst
 tool_versions = for tool in $(SYNTH) $(PNR) $(EQUIV) $(SIM); do $$tool --version 2>&1 | head -1; done
+
+# $(call simulate,FILE LIST,TOP,SEED,MORE OPTIONS,LOG): four-state netlist and RTL runs,
+# with the kit's models' specify blocks off
+simulate = $(SIM) sim -f $(1) --top $(2) --seed $(3) --threads 1 -nospecify $(4) > $(5) 2>&1
