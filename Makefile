@@ -18,6 +18,7 @@ endef
 
 include flow/channel/channel.mk
 include ci.mk
+include tests/tests.mk
 
 # the top's netlist, where the top's own flow does not make it
 ifndef TOP_NETLIST
