@@ -14,6 +14,10 @@ STA := sta
 # $(call synthesize,LEVEL,FOLDER,LOG)
 synthesize = $(SYNTH) $(SYNTH_SCRIPT) $(1) $(2) > $(3) 2>&1 || { tail -40 $(3); exit 1; }
 
+# procs of the layout stages that only the place-and-route tool's own commands serve
+LAYOUT_HOOKS := tools/layout_hooks.tcl
+export LAYOUT_HOOKS
+
 # $(call layout,SCRIPT,LOG): a layout script in a session of its own
 layout = $(PNR) -exit $(1) > $(2) 2>&1 || { tail -40 $(2); exit 1; }
 
