@@ -35,9 +35,9 @@ endif
 
 # constraints and placement checks of each level before routing
 .PHONY: early
-early: $(CHANNEL)/7_global_place/7_global_place.def $(TOP_NETLIST)
+early: $(CHANNEL)/8_scan_chains/8_scan_chains.def $(TOP_NETLIST)
 	status=0; \
-	signoff run -j $(THREADS) signoff/epe_channel.toml --early $(CHANNEL)/7_global_place/7_global_place.def \
+	signoff run -j $(THREADS) signoff/epe_channel.toml --early $(CHANNEL)/8_scan_chains/8_scan_chains.def \
 	    --out build/epe_channel/early || status=1; \
 	signoff run -j $(THREADS) signoff/epe_top.toml --early $(TOP_NETLIST) --out build/epe_top/early || status=1; \
 	exit $$status

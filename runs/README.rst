@@ -74,6 +74,26 @@ in brackets.
      - not run
      - 384,668 (48.0%)
      - c05_placed
+   * - c06
+     - channel RTL, 7,423 cells
+     - partition GDS
+     - +0.638
+     - 0
+     - +0.117
+     - 0
+     - 0
+     - 395,190 (49.3%)
+     - c06_routed
+   * - c07
+     - channel RTL, 7,423 cells
+     - partition GDS
+     - +0.645
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - 400,519 (50.0%)
+     - c06_routed
    * - t01
      - top, trial netlist, stand-in views
      - top placement
@@ -124,6 +144,51 @@ in brackets.
      - not run
      - 223,033 (21.4%)
      - t05_spine_congestion
+   * - t06
+     - top RTL, 4,384 cells, c05 views
+     - top placement
+     - +2.392
+     - 0
+     - +0.087
+     - 3,195 (2)
+     - not run
+     - not kept
+     - t06_band_edges
+   * - t07
+     - top RTL, 4,384 cells, routed partition views
+     - global route
+     - +2.093
+     - 0
+     - +0.085
+     - 3
+     - not run
+     - not kept
+     - t06_band_edges
+   * - t08
+     - top RTL, 4,384 cells, routed partition views
+     - top GDS
+     - +1.499
+     - 0
+     - +0.120
+     - 0
+     - 0
+     - 232,073 (22.3%)
+     - t08_top_routed
+   * - t09
+     - top RTL, 4,380 cells, rerouted partition views
+     - top sign-off, PASS
+     - +2.265
+     - 0
+     - +0.071
+     - 0
+     - 0
+     - 237,568 (22.8%)
+     - t09_top_signoff
+
+From c06 on, the partition is routed. Its WNS and hold are the sign-off's on
+the extracted layout with propagated clocks, the overflow is that of the
+flow's own global route, and the DRC count is the router's, with the
+sign-off's drc passed as well.
 
 c01 ran a stand-in with the partition's ports and SRAMs, built under
 ``build/f1`` before the RTL arrived, to bring every stage up end to end. Its
@@ -132,3 +197,9 @@ figures say nothing of the design.
 t01 to t05 are runs of the top's flow. Their area is that of the top's own
 cells, with the utilization of the spine's rows in brackets, and their trial
 global route takes the platform's layer adjustment of 0.05.
+
+From t06 on, the overflow is that of a global route with the top's
+adjustments (0.40 on Metal2, 0.30 on Metal3 and 0.15 above). The first figure
+of t06 was taken with the partition's adjustments and the one in brackets
+with the top's. The DRC count is the router's, and the timing of t08 and t09 that of
+the sign-off on the routed top.

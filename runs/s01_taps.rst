@@ -1,4 +1,4 @@
-c06: taps per edge
+s01: taps per edge
 ==================
 
 ``TAPS`` may be set from 6 to 8 to bring the partition nearest the plan's

@@ -225,12 +225,73 @@ foreach inst [$block getInsts] {
         if {$net eq "NULL" || ![from_scan_enable $net]} {
             incr unreached
         }
-    } elseif {[regexp {^sg13g2_(df|dl)} $master]} {
+    } elseif {[regexp {^sg13g2_(df|dlh|dll)} $master]} {
         incr plain
     }
 }
 result [expr {$scan > 0 && $plain == 0}] "$scan scan flops, $plain plain flops or latches"
 result [expr {$unreached == 0}] "$unreached scan enables not driven from scan_en"
+
+# scan chains from each scan_in to its scan_out, through scan inputs, buffers and pairs
+# of inverters alone, together holding every scan flop once
+proc next_in_chain {net {inverted 0}} {
+    set found {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        set pin [[$iterm getMTerm] getName]
+        if {[regexp {^sg13g2_sdf} $master] && $pin eq "SCD"} {
+            lappend found [list flop $inst $inverted]
+        } elseif {[regexp {^sg13g2_(buf_|dlygate)} $master]} {
+            lappend found {*}[next_in_chain [[$inst findITerm X] getNet] $inverted]
+        } elseif {[regexp {^sg13g2_inv_} $master]} {
+            lappend found {*}[next_in_chain [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        if {[string match {scan_out*} [$bterm getName]]} {
+            lappend found [list port [$bterm getName] $inverted]
+        }
+    }
+    return $found
+}
+
+set chained {}
+set chain_ports [lsort -dictionary [lmap bterm [$block getBTerms] {
+    if {![string match {scan_in*} [$bterm getName]]} continue
+    $bterm getName
+}]]
+foreach port $chain_ports {
+    set net [[$block findBTerm $port] getNet]
+    set length 0
+    set end ""
+    while {$net ne "NULL" && $length <= $scan_chain_max + 1} {
+        set next [next_in_chain $net]
+        if {[llength $next] != 1} {
+            set end "a fork or an end at [$net getName] ([llength $next] scan loads)"
+            break
+        }
+        lassign [lindex $next 0] kind object inverted
+        if {$inverted} {
+            set end "an odd number of inverters after [$net getName]"
+            break
+        }
+        if {$kind eq "port"} {
+            set end $object
+            break
+        }
+        incr length
+        dict incr chained [$object getName]
+        set net [[$object findITerm Q] getNet]
+    }
+    regsub {^scan_in} $port scan_out expected
+    result [expr {$end eq $expected && $length > 0 && $length <= $scan_chain_max}] \
+        "chain from $port: $length flops to $end, at most $scan_chain_max"
+}
+set repeated [llength [lsearch -all -not -exact [dict values $chained] 1]]
+result [expr {[llength $chain_ports] == 4 && [dict size $chained] == $scan && $repeated == 0}] \
+    "[llength $chain_ports] chains hold [dict size $chained] of $scan scan flops, $repeated more than once"
 
 if {$failures} {
     error "check_floorplan: $failures failures in $::env(FLOORPLAN_DB)"

@@ -3,8 +3,13 @@ design = "designs/epe_top.json"
 
 [files]
 synth = "build/epe_top/1_synth/epe_top.v"
-def = "build/epe_top/6_detail_place/6_detail_place.def"
-gds = "build/epe_top/final.gds"
+def = "build/epe_top/final/epe_top.def"
+gds = "build/epe_top/final/epe_top.gds"
+
+# the merged die of 4.5 mm2 holds over 10,000 top cells, so the kit's extra rules are
+# left to the release run, as the sign-off does there
+[decks]
+extra_rules = false
 
 [[mode]]
 name = "func"

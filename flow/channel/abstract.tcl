@@ -11,8 +11,9 @@ if {$corner eq "lef"} {
 } else {
     # a driving cell on the clock port would enter every arc of the view
     set no_driving_cell 1
+    set ::clock_tree_built 1
     stage_open [list $corner] $sdc_func
-    estimate_parasitics -placement
     lassign [dict get $kit_corners $corner] cells
+    read_spef $::env(HANDOFF_DIR)/${design}_$cells.spef
     write_timing_model -corner $corner -library_name ${design}_$cells $folder/${design}_$cells.lib
 }

@@ -1,6 +1,7 @@
 CHANNEL ?= build/epe_channel
 CHANNEL_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/epe_channel.json'))['files']))")
-CHANNEL_SETTINGS := flow/common/kit.tcl flow/common/stage.tcl flow/common/checks.tcl \
+CHANNEL_SETTINGS := flow/common/kit.tcl flow/common/stage.tcl flow/common/checks.tcl flow/common/clock_nets.tcl \
+    $(LAYOUT_HOOKS) \
     flow/channel/config.tcl constraints/epe_channel.func.sdc constraints/eol_derate.tcl
 
 # synthesis
@@ -28,23 +29,78 @@ $(eval $(call channel_stage,4_pins,$(CHANNEL)/3_macros/3_macros.odb))
 $(eval $(call channel_stage,5_scan,$(CHANNEL)/4_pins/4_pins.odb))
 $(eval $(call channel_stage,6_grid,$(CHANNEL)/5_scan/5_scan.odb))
 $(eval $(call channel_stage,7_global_place,$(CHANNEL)/6_grid/6_grid.odb))
-$(eval $(call channel_stage,8_detail_place,$(CHANNEL)/7_global_place/7_global_place.odb))
+$(eval $(call channel_stage,8_scan_chains,$(CHANNEL)/7_global_place/7_global_place.odb))
+$(eval $(call channel_stage,9_detail_place,$(CHANNEL)/8_scan_chains/8_scan_chains.odb))
+$(eval $(call channel_stage,10_clock_tree,$(CHANNEL)/9_detail_place/9_detail_place.odb))
+$(eval $(call channel_stage,11_global_route,$(CHANNEL)/10_clock_tree/10_clock_tree.odb))
+$(eval $(call channel_stage,12_detail_route,$(CHANNEL)/11_global_route/11_global_route.odb))
+$(eval $(call channel_stage,13_eco,$(CHANNEL)/12_detail_route/12_detail_route.odb))
+$(eval $(call channel_stage,14_fill,$(CHANNEL)/13_eco/13_eco.odb))
 
-# timing at placement, one session for each mode and corner
-CHANNEL_TIMING := $(foreach mode,func shift,$(foreach corner,slow fast,$(CHANNEL)/9_timing/$(mode)_$(corner).summary.rpt))
+# final layout, netlist, constraints and parasitics. the extraction rules are nominal,
+# so each corner's parasitics are scaled as the sign-off scales them: capacitance times
+# 1.12 at the slow corner and 0.88 at the fast one
+CHANNEL_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+CHANNEL_SPEF := $(foreach corner,$(CHANNEL_CORNERS),$(CHANNEL)/handoff/epe_channel_$(corner).spef)
+CHANNEL_HANDOFF := $(CHANNEL)/final/epe_channel.odb $(CHANNEL)/final/epe_channel.def $(CHANNEL)/final/epe_channel.v \
+    $(CHANNEL)/handoff/epe_channel.v $(CHANNEL)/handoff/epe_channel.func.sdc $(CHANNEL)/handoff/epe_channel.shift.sdc \
+    $(CHANNEL_SPEF)
+spef_scale = $(if $(findstring slow,$(1)),1.12,$(if $(findstring fast,$(1)),0.88,1.0))
 
-$(CHANNEL)/9_timing/key: flow/channel/9_timing.tcl $(CHANNEL_SETTINGS) constraints/epe_channel.shift.sdc \
-    $(CHANNEL)/8_detail_place/8_detail_place.odb FORCE
+$(CHANNEL)/final/key: flow/channel/final.tcl scripts/scale_spef.py $(CHANNEL_SETTINGS) \
+    constraints/epe_channel.shift.sdc $(CHANNEL)/14_fill/14_fill.odb FORCE
 	$(call write_key)
 
-$(CHANNEL_TIMING) &: $(CHANNEL)/9_timing/key
+$(CHANNEL_HANDOFF) &: $(CHANNEL)/final/key
+	STAGE_DIR=$(@D) HANDOFF_DIR=$(CHANNEL)/handoff STAGE_IN=$(CHANNEL)/14_fill/14_fill.odb \
+	    $(call layout,flow/channel/final.tcl,$(@D)/final.log)
+	$(foreach corner,$(CHANNEL_CORNERS),python3 scripts/scale_spef.py $(call spef_scale,$(corner)) \
+	    $(@D)/epe_channel.spef $(CHANNEL)/handoff/epe_channel_$(corner).spef;)
+
+# the GDS, streamed from the DEF's own folder, with the cells' and SRAMs' layouts
+CHANNEL_GDS_CELLS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
+    $(foreach macro,RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds)
+CHANNEL_LEFS = $(shell echo 'source flow/common/kit.tcl; puts [kit_lefs]' | tclsh)
+
+$(CHANNEL)/final/gds.key: $(CHANNEL)/final/epe_channel.def scripts/def_to_gds.py $(CHANNEL_GDS_CELLS) FORCE
+	$(call write_key)
+
+$(CHANNEL)/final/epe_channel.gds: $(CHANNEL)/final/gds.key
+	cd $(@D) && klayout -zz -r $(abspath scripts/def_to_gds.py) -rd def_file=epe_channel.def -rd gds=epe_channel.gds \
+	    -rd tech=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt -rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+	    -rd lefs="$(CHANNEL_LEFS)" -rd cells="$(CHANNEL_GDS_CELLS)" > gds.log 2>&1 || { tail -20 gds.log; exit 1; }
+	tail -1 $(@D)/gds.log
+
+# timing at placement and on the final layout, one session for each mode and corner
+CHANNEL_TIMING := $(foreach mode,func shift,$(foreach corner,slow fast,$(CHANNEL)/timing_place/$(mode)_$(corner).summary.rpt))
+CHANNEL_FINAL_TIMING := $(foreach mode,func shift,$(foreach corner,slow fast,$(CHANNEL)/timing_final/$(mode)_$(corner).summary.rpt))
+
+$(CHANNEL)/timing_place/key: flow/channel/timing.tcl $(CHANNEL_SETTINGS) constraints/epe_channel.shift.sdc \
+    $(CHANNEL)/9_detail_place/9_detail_place.odb FORCE
+	$(call write_key)
+
+$(CHANNEL_TIMING) &: $(CHANNEL)/timing_place/key
 	for mode in func shift; do \
 	    for corner in slow fast; do \
-	        STAGE_DIR=$(@D) STAGE_IN=$(CHANNEL)/8_detail_place/8_detail_place.odb MODE=$$mode CORNER=$$corner \
-	            $(call layout,flow/channel/9_timing.tcl,$(@D)/$${mode}_$${corner}.log); \
+	        STAGE_DIR=$(@D) STAGE_IN=$(CHANNEL)/9_detail_place/9_detail_place.odb MODE=$$mode CORNER=$$corner \
+	            $(call layout,flow/channel/timing.tcl,$(@D)/$${mode}_$${corner}.log); \
 	    done; \
 	done
 	head -n 4 $(CHANNEL_TIMING)
+
+$(CHANNEL)/timing_final/key: flow/channel/timing.tcl $(CHANNEL_SETTINGS) constraints/epe_channel.shift.sdc \
+    $(CHANNEL_HANDOFF) FORCE
+	$(call write_key)
+
+$(CHANNEL_FINAL_TIMING) &: $(CHANNEL)/timing_final/key
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        STAGE_DIR=$(@D) STAGE_IN=$(CHANNEL)/final/epe_channel.odb MODE=$$mode CORNER=$$corner \
+	            TIMING_SPEF=$(CHANNEL)/handoff/epe_channel_CORNER.spef \
+	            $(call layout,flow/channel/timing.tcl,$(@D)/$${mode}_$${corner}.log); \
+	    done; \
+	done
+	head -n 4 $(CHANNEL_FINAL_TIMING)
 
 # equivalence of a stage's netlist with the RTL
 # $(call channel_equivalence,STAGE)
@@ -57,37 +113,81 @@ $(CHANNEL)/equiv_$(1)/passed: $(CHANNEL)/equiv_$(1)/key
 	RTL_FILES="$(CHANNEL_RTL)" $$(call equivalence,epe_channel,$(CHANNEL)/$(1)/$(1).v,$(CHANNEL)/1_synth,$(CHANNEL)/equiv_$(1))
 endef
 
-$(eval $(call channel_equivalence,7_global_place))
-$(eval $(call channel_equivalence,8_detail_place))
+$(eval $(call channel_equivalence,8_scan_chains))
+$(eval $(call channel_equivalence,9_detail_place))
+
+$(CHANNEL)/equiv_final/key: $(CHANNEL)/final/epe_channel.v $(CHANNEL)/1_synth/epe_channel.v $(CHANNEL_RTL) \
+    tools/equiv.sh tools/equiv_job.yaml FORCE
+	$(call write_key,$(CHANNEL_RTL))
+
+$(CHANNEL)/equiv_final/passed: $(CHANNEL)/equiv_final/key
+	RTL_FILES="$(CHANNEL_RTL)" $(call equivalence,epe_channel,$(CHANNEL)/final/epe_channel.v,$(CHANNEL)/1_synth,$(CHANNEL)/equiv_final)
 
 # partition views for the top: LEF abstract and a timing view for each corner,
 # each corner in a session of its own
 CHANNEL_VIEWS := $(CHANNEL)/abstract/epe_channel.lef \
-    $(foreach corner,slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C,$(CHANNEL)/abstract/epe_channel_$(corner).lib)
+    $(foreach corner,$(CHANNEL_CORNERS),$(CHANNEL)/abstract/epe_channel_$(corner).lib)
 
-$(CHANNEL)/abstract/key: flow/channel/abstract.tcl $(CHANNEL_SETTINGS) $(CHANNEL)/8_detail_place/8_detail_place.odb FORCE
+$(CHANNEL)/abstract/key: flow/channel/abstract.tcl $(CHANNEL_SETTINGS) $(CHANNEL)/final/epe_channel.odb \
+    $(CHANNEL_SPEF) FORCE
 	$(call write_key)
 
 $(CHANNEL_VIEWS) &: $(CHANNEL)/abstract/key
 	for corner in lef slow typ fast; do \
-	    STAGE_DIR=$(@D) STAGE_IN=$(CHANNEL)/8_detail_place/8_detail_place.odb CORNER=$$corner \
+	    STAGE_DIR=$(@D) STAGE_IN=$(CHANNEL)/final/epe_channel.odb HANDOFF_DIR=$(CHANNEL)/handoff CORNER=$$corner \
 	        $(call layout,flow/channel/abstract.tcl,$(@D)/$$corner.log); \
 	done
 
+# own checks of the final layout: clock transition at every pin of the tree in each
+# mode and corner, the trunk nets' layers and widths, and a picture
+CHANNEL_CHECKS := $(CHANNEL)/checks
+
+.PHONY: channel-signoff-scripts
+channel-signoff-scripts: $(CHANNEL_HANDOFF)
+	mkdir -p $(CHANNEL_CHECKS)
+	status=0; \
+	for mode in func shift; do \
+	    for corner in $(CHANNEL_CORNERS); do \
+	        short=$${corner%%_*}; \
+	        CHECK_DB=$(CHANNEL)/final/epe_channel.odb CHECK_SPEF=$(CHANNEL)/handoff/epe_channel_$$corner.spef \
+	            MODE=$$mode CORNER=$$short REPORT=$(CHANNEL_CHECKS)/clock_slew_$${mode}_$$short.rpt \
+	            $(call layout,scripts/check_clock_slew.tcl,$(CHANNEL_CHECKS)/clock_slew_$${mode}_$$short.log) || status=1; \
+	        tail -n 1 $(CHANNEL_CHECKS)/clock_slew_$${mode}_$$short.rpt; \
+	    done; \
+	done; \
+	CHECK_DB=$(CHANNEL)/final/epe_channel.odb REPORT=$(CHANNEL_CHECKS)/clock_trunk.rpt \
+	    $(call layout,scripts/check_clock_trunk.tcl,$(CHANNEL_CHECKS)/clock_trunk.log) || status=1; \
+	tail -n 1 $(CHANNEL_CHECKS)/clock_trunk.rpt; \
+	QT_QPA_PLATFORM=offscreen IMAGE_DEF=$(CHANNEL)/final/epe_channel.def IMAGE_WIDTH=800 \
+	    IMAGE_PNG=$(CHANNEL_CHECKS)/epe_channel.png $(OPENROAD) -no_init -exit scripts/layout_image.tcl \
+	    > $(CHANNEL_CHECKS)/image.log 2>&1 || { tail -20 $(CHANNEL_CHECKS)/image.log; status=1; }; \
+	test -s $(CHANNEL_CHECKS)/epe_channel.png || status=1; \
+	exit $$status
+
 # targets
-.PHONY: channel-synth channel-place channel-timing channel-abstract ci-channel check-floorplan
+.PHONY: channel-synth channel-place channel-timing channel-route channel-final channel-abstract \
+    channel-signoff ci-channel check-floorplan
 
 channel-synth: $(CHANNEL)/1_synth/epe_channel.v
 
-ci-channel: $(CHANNEL)/7_global_place/7_global_place.odb $(CHANNEL)/equiv_7_global_place/passed
+ci-channel: $(CHANNEL)/8_scan_chains/8_scan_chains.odb $(CHANNEL)/equiv_8_scan_chains/passed
 
-channel-place: $(CHANNEL)/8_detail_place/8_detail_place.odb $(CHANNEL_TIMING) $(CHANNEL)/equiv_8_detail_place/passed
+channel-place: $(CHANNEL)/9_detail_place/9_detail_place.odb $(CHANNEL_TIMING) $(CHANNEL)/equiv_9_detail_place/passed
 
-channel-timing: $(CHANNEL_TIMING)
+channel-timing: $(CHANNEL_TIMING) $(CHANNEL_FINAL_TIMING)
+
+channel-route: $(CHANNEL)/13_eco/13_eco.odb
+
+channel-final: $(CHANNEL_HANDOFF) $(CHANNEL)/final/epe_channel.gds $(CHANNEL_FINAL_TIMING) \
+    $(CHANNEL)/equiv_final/passed
 
 channel-abstract: $(CHANNEL_VIEWS)
 
-FLOORPLAN_STAGE ?= 7_global_place
+# the whole sign-off of the partition, after the views and the own checks
+channel-signoff: channel-final channel-abstract channel-signoff-scripts
+	signoff run -j $(THREADS) signoff/epe_channel.toml --out build/signoff/epe_channel
+
+FLOORPLAN_STAGE ?= 8_scan_chains
 check-floorplan: $(CHANNEL)/$(FLOORPLAN_STAGE)/$(FLOORPLAN_STAGE).odb
 	FLOORPLAN_DB=$< $(call layout,scripts/check_floorplan.tcl,$(CHANNEL)/check_floorplan.log)
 	tail -n 20 $(CHANNEL)/check_floorplan.log

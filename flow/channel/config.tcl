@@ -37,5 +37,26 @@ set macro_strap_pitch 12.0
 # placement
 set place_density 0.60
 
+# scan chains, stitched in columns of the given width after global placement
+set scan_chain_max 1000
+set scan_column_width 20.0
+
 # routing
 set signal_layers Metal2-Metal5
+
+# clock tree, with the trunk on the layers of the end-of-life rule
+set trunk_layers Metal4-Metal5
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_cluster_diameter 60.0
+set clock_max_skew 0.10
+set hold_margin 0.10
+
+# routing capacity held back on each layer for global routing
+set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+
+# fill
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -3,6 +3,7 @@
 set kit_platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set kit_sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set kit_rc $kit_platform/setRC.tcl
+set kit_rcx_rules $kit_platform/IHP_rcx_patterns.rules
 set kit_tech_lef $kit_platform/lef/sg13g2_tech.lef
 set kit_cell_lef $kit_platform/lef/sg13g2_stdcell.lef
 set kit_macros {RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist}

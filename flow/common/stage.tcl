@@ -1,4 +1,7 @@
 source flow/common/kit.tcl
+if {[info exists ::env(LAYOUT_HOOKS)]} {
+    source $::env(LAYOUT_HOOKS)
+}
 
 set_thread_count [expr {[info exists ::env(THREADS)] ? $::env(THREADS) : 8}]
 
@@ -12,13 +15,15 @@ proc stage_libraries {corners} {
 }
 
 # every warning while the constraints are read stops the stage, so that a name that
-# matches nothing, or a delay without its clock, is never passed over
-proc stage_constraints {sdc} {
+# matches nothing, or a delay without its clock, is never passed over. STA-1556 only
+# says that a mode has a scene for each corner
+proc stage_constraints {sdc {mode ""}} {
+    set options [expr {$mode eq "" ? {} : [list -mode $mode]}]
     with_output_to_variable messages {
-        read_sdc $sdc
+        read_sdc {*}$options $sdc
     }
     puts -nonewline $messages
-    set warnings [regexp -all -inline -line {^\[WARNING .*$} $messages]
+    set warnings [regexp -all -inline -line {^\[WARNING (?!STA-1556).*$} $messages]
     if {[llength $warnings]} {
         error "$sdc: [llength $warnings] warnings while reading\n[join $warnings \n]"
     }
@@ -30,6 +35,24 @@ proc stage_open {corners sdc} {
     stage_libraries $corners
     read_db $::env(STAGE_IN)
     stage_constraints $sdc
+}
+
+# every mode in a scene for each corner, so that repairs see the scan paths too
+proc stage_open_modes {corners modes} {
+    stage_libraries $corners
+    read_db $::env(STAGE_IN)
+    stage_modes $corners $modes
+}
+
+proc stage_modes {corners modes} {
+    dict for {mode sdc} $modes {
+        set_mode $mode
+        foreach corner $corners {
+            define_scene ${mode}_$corner -mode $mode -liberty [kit_libs $corner]
+        }
+        stage_constraints $sdc $mode
+    }
+    set_mode [lindex [dict keys $modes] 0]
 }
 
 proc stage_save {} {

@@ -51,15 +51,42 @@ proc band_cells {flops} {
     return [lsort -unique $cells]
 }
 
-# a region across the spine from y_edge, deep enough for its cells at band_density
-proc make_band {name cells y_edge direction} {
+# the gates between the given flops' data inputs and the registers, ports or partition
+# pins that feed them
+proc logic_cone {flops} {
+    set cells {}
+    set seen {}
+    set queue [lmap flop $flops {$flop findITerm D}]
+    while {[llength $queue]} {
+        set queue [lassign $queue input]
+        set net [$input getNet]
+        if {$net eq "NULL" || [dict exists $seen [$net getName]]} continue
+        dict set seen [$net getName] 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            set master [$driver getMaster]
+            if {[$master isSequential] || [$master isBlock]} continue
+            lappend cells $driver
+            foreach pin [$driver getITerms] {
+                if {[$pin isInputSignal]} {
+                    lappend queue $pin
+                }
+            }
+        }
+    }
+    return [lsort -unique $cells]
+}
+
+# a region across the spine from y_edge, deep enough for its cells at the density given
+proc make_band {name cells y_edge direction density} {
     upvar spine_x0 x0 spine_x1 x1
     set area 0.0
     foreach inst $cells {
         set master [$inst getMaster]
         set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
     }
-    set depth [expr {int(ceil($area / $::band_density / ($x1 - $x0)))}]
+    set depth [expr {int(ceil($area / $density / ($x1 - $x0)))}]
     if {$direction eq "down"} {
         set y0 [expr {$y_edge - $depth}]
         set y1 $y_edge
@@ -88,12 +115,22 @@ buffer_ports
 # the north band, beside the north partitions' inputs
 set north [band_cells [flops_named {mk_q mk_tag_q rst_n_q u_bus.north_q}]]
 set south [band_cells [flops_named {sh_data_q sh_run_q sh_err_q u_bus.south_q}]]
-set control [band_cells [flops_named {u_dec0 u_dec1 u_dec2 u_dec3 u_run}]]
-lassign [make_band north_ports $north $spine_y1 down] north_y0
-make_band south_ports $south $spine_y0 up
-make_band control $control $north_y0 down
+# the decoders' own logic joins their band too: left outside, it piled up along the
+# band's south edge and closed the vertical tracks there
+set control_flops [flops_named {u_dec0 u_dec1 u_dec2 u_dec3 u_run}]
+set control [band_cells $control_flops]
+foreach inst [logic_cone $control_flops] {
+    if {$inst ni $north && $inst ni $south} {
+        lappend control $inst
+    }
+}
+set control [lsort -unique $control]
+lassign [make_band north_ports $north $spine_y1 down $band_density] north_y0
+make_band south_ports $south $spine_y0 up $band_density
+make_band control $control $north_y0 down $control_density
 
-global_placement -timing_driven -density $place_density
+global_placement -density $place_density
+band_adopt
 
 source flow/top/stitch.tcl
 

@@ -9,6 +9,7 @@ unset_case_analysis [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
 
+band_adopt
 detailed_placement
 check_placement -verbose
 

@@ -1,6 +1,7 @@
 # top epe_top: four partitions around a north-south spine
 set design epe_top
 set sdc_func constraints/epe_top.func.sdc
+set sdc_shift constraints/epe_top.shift.sdc
 set corners {slow fast}
 set partition epe_channel
 set partition_views $::env(PARTITION_VIEWS)
@@ -30,11 +31,27 @@ set top_strap_pitch 60.0
 set top_strap_offset 20.0
 set rail_via_columns 2
 
-# placement: port registers in bands at the pins, filled to band_density
+# placement: port registers in bands at the pins, filled to band_density. the control
+# band is filled less, because the bus from the north band crosses it
 set band_density 0.5
+set control_density 0.3
 set place_density 0.6
 set scan_chains 4
 set scan_first_port 16
 
+# clock tree from the clk pin in the middle of the north edge, trunk on the layers of the
+# end-of-life rule
+set clock_layers Metal4-Metal5
+set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set clock_root_buffer sg13g2_buf_16
+set clock_cluster_size 8
+set clock_cluster_diameter 60.0
+set clock_max_skew 0.08
+set hold_margin 0.05
+
 # routing
 set signal_layers Metal2-TopMetal1
+set route_adjustments {Metal2 0.40 Metal3 0.30 Metal4 0.15 Metal5 0.15 TopMetal1 0.15}
+set antenna_diode sg13g2_antennanp
+set antenna_margin 30
+set fill_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

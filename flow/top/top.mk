@@ -5,7 +5,8 @@ TOP_PARTITION_VIEWS ?= build/epe_channel/abstract
 TOP_VIEWS := $(TOP_PARTITION_VIEWS)/epe_channel.lef \
     $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(TOP_PARTITION_VIEWS)/epe_channel_$(corner).lib)
 TOP_SETTINGS := flow/common/kit.tcl flow/common/stage.tcl flow/common/checks.tcl \
-    flow/top/config.tcl flow/top/views.tcl constraints/epe_top.func.sdc constraints/eol_derate.tcl \
+    flow/top/config.tcl flow/top/views.tcl constraints/epe_top.func.sdc constraints/epe_top.shift.sdc \
+    constraints/eol_derate.tcl flow/common/clock_nets.tcl $(LAYOUT_HOOKS) \
     $(TOP_VIEWS)
 TOP_ENV = THREADS=$(TOP_THREADS) PARTITION_VIEWS=$(TOP_PARTITION_VIEWS)
 
@@ -20,36 +21,115 @@ $(TOP_NETLIST): $(TOP)/1_synth/key
 	THREADS=$(TOP_THREADS) $(call synthesize,epe_top,$(@D),$(@D)/synth.log)
 	cat $(@D)/cells.txt
 
-# layout stages, each from what the stage before saved
-# $(call top_stage,STAGE,INPUT,MORE SCRIPTS)
+# layout stages, each from what the stage before saved, and a check of its log where given
+# $(call top_stage,STAGE,INPUT,MORE SCRIPTS,CHECK)
 define top_stage
 $(TOP)/$(1)/key: flow/top/$(1).tcl $(3) $(TOP_SETTINGS) $(2) FORCE
 	$$(call write_key)
 
 $(TOP)/$(1)/$(1).odb $(TOP)/$(1)/$(1).def $(TOP)/$(1)/$(1).v &: $(TOP)/$(1)/key
 	$(TOP_ENV) STAGE_DIR=$(TOP)/$(1) STAGE_IN=$(2) $$(call layout,flow/top/$(1).tcl,$(TOP)/$(1)/$(1).log)
+	$(4)
 endef
+
+# the last congestion table of a global route must show no overflow
+# $(call no_overflow,LOG)
+no_overflow = awk '/^Total +[0-9]/ {last = $$$$NF} END {print "global route overflow: " last; exit (last != "0")}' $(1)
 
 $(eval $(call top_stage,2_floorplan,$(TOP_NETLIST),flow/top/pins.tcl))
 $(eval $(call top_stage,3_scan,$(TOP)/2_floorplan/2_floorplan.odb))
 $(eval $(call top_stage,4_grid,$(TOP)/3_scan/3_scan.odb))
 $(eval $(call top_stage,5_global_place,$(TOP)/4_grid/4_grid.odb,flow/top/stitch.tcl))
 $(eval $(call top_stage,6_detail_place,$(TOP)/5_global_place/5_global_place.odb))
+$(eval $(call top_stage,7_clock_tree,$(TOP)/6_detail_place/6_detail_place.odb))
+$(eval $(call top_stage,8_global_route,$(TOP)/7_clock_tree/7_clock_tree.odb,,$(call no_overflow,$(TOP)/8_global_route/8_global_route.log)))
+$(eval $(call top_stage,9_detail_route,$(TOP)/8_global_route/8_global_route.odb))
+$(eval $(call top_stage,10_fill,$(TOP)/9_detail_route/9_detail_route.odb))
 
-# picture of the placed top, drawn from the DEF and scaled to 800 pixels
+# final layout, netlist, and the parasitics and timing of each corner, each corner in a
+# session of its own
+TOP_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+TOP_FINAL := $(TOP)/final/epe_top.odb $(TOP)/final/epe_top.def $(TOP)/final/epe_top.v \
+    $(foreach corner,$(TOP_CORNERS),$(TOP)/final/epe_top_$(corner).spef)
+
+$(TOP)/final/key: flow/top/final.tcl $(TOP_SETTINGS) $(TOP_PARTITION_VIEWS)/epe_channel_typ_1p20V_25C.lib \
+    $(TOP)/10_fill/10_fill.odb FORCE
+	$(call write_key)
+
+$(TOP_FINAL) &: $(TOP)/final/key
+	for corner in slow typ fast; do \
+	    $(TOP_ENV) STAGE_DIR=$(@D) STAGE_IN=$(TOP)/10_fill/10_fill.odb CORNER=$$corner \
+	        $(call layout,flow/top/final.tcl,$(@D)/final_$$corner.log); \
+	done
+	cat $(TOP)/final/*_slack.rpt
+
+# the GDS, streamed from the DEF's own folder, with the layouts of the cells, the SRAMs
+# and the partition
+TOP_PARTITION_GDS ?= build/epe_channel/final/epe_channel.gds
+TOP_GDS_CELLS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
+    $(foreach macro,RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds) \
+    $(abspath $(TOP_PARTITION_GDS))
+TOP_LEFS = $(shell echo 'source flow/common/kit.tcl; puts [kit_lefs]' | tclsh) $(abspath $(TOP_PARTITION_VIEWS)/epe_channel.lef)
+
+$(TOP)/final/epe_top.gds: $(TOP)/final/epe_top.def $(TOP_PARTITION_GDS) scripts/def_to_gds.py
+	cd $(@D) && klayout -zz -r $(abspath scripts/def_to_gds.py) -rd def_file=epe_top.def -rd gds=epe_top.gds \
+	    -rd tech=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt -rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
+	    -rd lefs="$(TOP_LEFS)" -rd cells="$(TOP_GDS_CELLS)" > gds.log 2>&1 || { tail -20 gds.log; exit 1; }
+	tail -1 $(@D)/gds.log
+
+# picture of the routed top, drawn from the DEF and scaled to 800 pixels
 $(TOP)/picture/key: flow/top/picture.tcl flow/common/kit.tcl $(TOP_PARTITION_VIEWS)/epe_channel.lef \
-    $(TOP)/6_detail_place/6_detail_place.def FORCE
+    $(TOP)/final/epe_top.def FORCE
 	$(call write_key)
 
 $(TOP)/epe_top.png: $(TOP)/picture/key
 	QT_QPA_PLATFORM=offscreen PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) STAGE_DIR=$(TOP)/picture \
-	    STAGE_IN=$(TOP)/6_detail_place/6_detail_place.def \
+	    STAGE_IN=$(TOP)/final/epe_top.def \
 	    $(OPENROAD) -no_init -exit flow/top/picture.tcl > $(TOP)/picture/picture.log 2>&1 \
 	    || { tail -20 $(TOP)/picture/picture.log; exit 1; }
 	convert $(TOP)/picture/epe_top_large.png -resize 800x $@
 
+# the top's own sign-off scripts, after a whole sign-off of each level: flat timing
+# across both levels from the netlists and parasitics of those runs, channels and
+# partition utilization, clock slew at every corner, the trunk nets' layers and
+# widths, and the split of the static drop between the levels
+TOP_SIGNOFF ?= build/signoff/epe_top
+PARTITION_SIGNOFF ?= build/signoff/epe_channel
+PARTITION_PLACED ?= build/epe_channel/9_detail_place/9_detail_place.odb
+TOP_CHECKS := $(TOP)/checks
+
+.PHONY: top-signoff-scripts
+top-signoff-scripts: $(TOP_FINAL)
+	@mkdir -p $(TOP_CHECKS)
+	status=0; \
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	    ( CORNER=$${corner%%_*} THREADS=$(TOP_THREADS) REPORT=$(TOP_CHECKS)/flat_$$corner.rpt \
+	        TOP_NETLIST=$(TOP_SIGNOFF)/layout/final.v TOP_SPEF=$(TOP_SIGNOFF)/parasitics/$$corner.spef \
+	        PARTITION_NETLIST=$(PARTITION_SIGNOFF)/layout/final.v \
+	        PARTITION_SPEF=$(PARTITION_SIGNOFF)/parasitics/$$corner.spef \
+	        $(call layout,scripts/top_flat_timing.tcl,$(TOP_CHECKS)/flat_$$corner.log) ) || status=1; \
+	    grep -h '^flat timing' $(TOP_CHECKS)/flat_$$corner.log || true; \
+	done; \
+	( CHECK=channels DB=$(TOP)/final/epe_top.odb \
+	    $(call layout,scripts/top_floorplan_checks.tcl,$(TOP_CHECKS)/channels.log) ) || status=1; \
+	( CHECK=utilization DB=$(PARTITION_PLACED) \
+	    $(call layout,scripts/top_floorplan_checks.tcl,$(TOP_CHECKS)/utilization.log) ) || status=1; \
+	grep -h '^pass\|^FAIL\|^info' $(TOP_CHECKS)/channels.log $(TOP_CHECKS)/utilization.log || true; \
+	for corner in $(TOP_CORNERS); do \
+	    ( $(TOP_ENV) CORNER=$${corner%%_*} SPEF=$(TOP_SIGNOFF)/parasitics/$$corner.spef \
+	        STAGE_IN=$(TOP)/final/epe_top.odb REPORT=$(TOP_CHECKS)/clock_slew_$$corner.rpt \
+	        $(call layout,scripts/top_clock_slew.tcl,$(TOP_CHECKS)/clock_slew_$$corner.log) ) || status=1; \
+	    grep -h '^clock slew' $(TOP_CHECKS)/clock_slew_$$corner.log || true; \
+	done; \
+	( DB=$(TOP)/final/epe_top.odb REPORT=$(TOP_CHECKS)/trunk.rpt \
+	    $(call layout,scripts/top_trunk_report.tcl,$(TOP_CHECKS)/trunk.log) ) || status=1; \
+	tail -1 $(TOP_CHECKS)/trunk.rpt; \
+	EPE_CHANNEL_REPORT=$(PARTITION_SIGNOFF)/report.json EPE_TOP_REPORT=$(TOP_SIGNOFF)/report.json \
+	    tclsh scripts/top_ir_split.tcl || status=1; \
+	exit $$status
+
 # targets
-.PHONY: top-synth top-floorplan top-place top-picture top-early
+.PHONY: top-synth top-floorplan top-place top-picture top-early top-route top-final
 
 top-synth: $(TOP_NETLIST)
 
@@ -57,6 +137,10 @@ top-floorplan: $(TOP)/4_grid/4_grid.odb
 
 top-place: $(TOP)/6_detail_place/6_detail_place.odb
 	cat $(TOP)/6_detail_place/slack.rpt $(TOP)/6_detail_place/tns.rpt $(TOP)/6_detail_place/hold.rpt
+
+top-route: $(TOP)/10_fill/10_fill.odb
+
+top-final: $(TOP_FINAL) $(TOP)/final/epe_top.gds
 
 top-picture: $(TOP)/epe_top.png
 

@@ -11,6 +11,34 @@ proc top_libraries {} {
     }
 }
 
+# the kit's views of a corner with the partition's
+proc top_corner_libs {corner} {
+    lassign [dict get $::kit_corners $corner] cells
+    return [concat [kit_libs $corner] [list $::partition_views/${::partition}_$cells.lib]]
+}
+
+# both modes, each in a scene for each corner, so that repairs see the shift paths too
+proc top_open_modes {{corners {}}} {
+    if {![llength $corners]} {
+        set corners $::corners
+    }
+    stage_libraries $corners
+    foreach corner $corners {
+        lassign [dict get $::kit_corners $corner] cells
+        read_liberty -corner $corner $::partition_views/${::partition}_$cells.lib
+    }
+    read_db $::env(STAGE_IN)
+    dict for {mode sdc} [list func $::sdc_func shift $::sdc_shift] {
+        set_mode $mode
+        foreach corner $corners {
+            define_scene ${mode}_$corner -mode $mode -liberty [top_corner_libs $corner]
+        }
+        stage_constraints $sdc $mode
+    }
+    set_mode func
+    set_routing_layers -signal $::signal_layers -clock $::clock_layers
+}
+
 proc top_open {} {
     top_libraries
     read_db $::env(STAGE_IN)
@@ -40,4 +68,32 @@ proc top_report {name args} {
     set channel [open $::env(STAGE_DIR)/$name.rpt w]
     puts -nonewline $channel $text
     close $channel
+}
+
+# cells of no band that lie in a band's box join that band. the legalizer keeps cells
+# of no group out of every band, so buffers that placement or repair left in a band
+# would otherwise pile up in a strip along its edge
+proc band_adopt {} {
+    set block [ord::get_db_block]
+    set adopted 0
+    foreach group [$block getGroups] {
+        set region [$group getRegion]
+        if {$region eq "NULL"} continue
+        set boxes [$region getBoundaries]
+        foreach inst [$block getInsts] {
+            if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock]} continue
+            if {[$inst getPlacementStatus] ni {PLACED}} continue
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            foreach area $boxes {
+                if {$x >= [$area xMin] && $x < [$area xMax] && $y >= [$area yMin] && $y < [$area yMax]} {
+                    $group addInst $inst
+                    incr adopted
+                    break
+                }
+            }
+        }
+    }
+    puts "bands: $adopted cells of no band joined the band they lie in"
 }

@@ -1,11 +1,20 @@
 source flow/common/stage.tcl
 source flow/channel/config.tcl
 
-# one corner and one mode in each session, as at sign-off
+# one corner and one mode in each session, as at sign-off, on the wires estimated from
+# the placement or on the routed layout's parasitics
 set corner $::env(CORNER)
 set mode $::env(MODE)
+if {[info exists ::env(TIMING_SPEF)]} {
+    set ::clock_tree_built 1
+}
 stage_open [list $corner] [set sdc_$mode]
-estimate_parasitics -placement
+if {[info exists ::env(TIMING_SPEF)]} {
+    lassign [dict get $kit_corners $corner] cells
+    read_spef [string map [list CORNER $cells] $::env(TIMING_SPEF)]
+} else {
+    estimate_parasitics -placement
+}
 
 set prefix $::env(STAGE_DIR)/${mode}_$corner
 if {$corner eq "fast"} {

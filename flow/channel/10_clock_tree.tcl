@@ -1,0 +1,51 @@
+source flow/common/stage.tcl
+source flow/common/checks.tcl
+source flow/common/clock_nets.tcl
+source flow/channel/config.tcl
+
+set modes [dict create func $sdc_func shift $sdc_shift]
+stage_open_modes {slow fast} $modes
+set_routing_layers -signal $signal_layers -clock $trunk_layers
+estimate_parasitics -placement
+
+# one tree from clk through the ten clock gates. leaf clusters stay within the kit's
+# fanout limit of 8, and the skew bound keeps the tree from trading skew for slack
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+    -max_skew $clock_max_skew -apply_ndr none
+report_cts
+
+# trunk nets, from the root to the last buffer before the leaves, get the rule of double
+# width and spacing and the trunk layers
+set trunk [trunk_nets clk]
+foreach net $trunk {
+    assign_ndr -ndr $eol::trunk_rule -net $net
+}
+puts "clock trunk nets under $eol::trunk_rule: [llength $trunk]"
+
+# port budgets follow the tree from here on
+set ::clock_tree_built 1
+dict for {mode sdc} $modes {
+    stage_constraints $sdc $mode
+}
+estimate_parasitics -placement
+report_clock_skew -digits 3
+
+# setup first, then hold in both modes and at both corners, with the margin that the
+# SRAM inputs need
+repair_timing -setup
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+check_supplies
+estimate_parasitics -placement
+report_clock_skew -digits 3
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+report_check_types -max_slew -violators -digits 3
+
+stage_save

@@ -1,0 +1,114 @@
+source flow/common/kit.tcl
+
+set corner $::env(CORNER)
+set report $::env(REPORT)
+set check [dict get {slow max fast min} $corner]
+set_thread_count $::env(THREADS)
+
+# both levels' routed netlists, the partition once for its four instances
+define_corners $corner
+foreach lib [kit_libs $corner] {
+    read_liberty $lib
+}
+read_verilog $::env(TOP_NETLIST)
+read_verilog $::env(PARTITION_NETLIST)
+link_design epe_top
+
+set partitions [get_cells -filter "ref_name == epe_channel" *]
+if {[llength $partitions] != 4} {
+    error "four epe_channel instances expected, [llength $partitions] found"
+}
+
+# a mode's scene gets the parasitics read after it is defined, and its constraints
+# need the parasitics for the mean clock arrival
+set modes {func constraints/epe_top.func.sdc shift constraints/epe_top.shift.sdc}
+foreach mode [dict keys $modes] {
+    set_mode $mode
+    define_scene ${mode}_$corner -mode $mode -liberty [kit_libs $corner]
+}
+read_spef $::env(TOP_SPEF)
+foreach inst $partitions {
+    read_spef -path [get_full_name $inst] $::env(PARTITION_SPEF)
+}
+
+# every driver of both levels with a load must have its wires; the SRAMs' unused
+# outputs drive nothing
+with_output_to_variable annotation {
+    report_parasitic_annotation -report_unannotated
+}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> count]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partly]} {
+    error "no count of unannotated drivers in the annotation report"
+}
+incr count $partly
+set missing {}
+foreach line [split $annotation \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} continue
+    set driver [get_pins -quiet $name]
+    if {![llength $driver]} {
+        set driver [get_ports -quiet $name]
+    }
+    if {![llength $driver]} {
+        error "unknown driver $name in the annotation report"
+    }
+    set net [get_nets -quiet -of_objects $driver]
+    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
+        lappend missing $name
+    }
+}
+puts "flat timing: $count drivers without parasitics, [llength $missing] of them with loads"
+if {[llength $missing]} {
+    error "drivers with loads but without parasitics: [lrange $missing 0 9]"
+}
+
+# the top's constraints for the whole die, with the clock propagated through both levels
+set ::clock_tree_built 1
+dict for {mode sdc} $modes {
+    read_sdc -mode $mode $sdc
+}
+
+# register to register, inside the partitions and across their edges. port paths are
+# left to each level's own timing: their budgets count from the mean arrival at that
+# level's registers, and a flat read of the top's constraints takes the mean over both
+set registers [all_registers]
+set channel [open $report w]
+set failed {}
+foreach mode {func shift} {
+    set scene ${mode}_$corner
+    with_output_to_variable paths {
+        report_checks -scenes $scene -path_delay $check -from $registers -to $registers \
+            -group_path_count 10 -endpoint_path_count 1 -fields {slew cap} -digits 3
+    }
+    with_output_to_variable crossing {
+        report_checks -scenes $scene -path_delay $check -from $registers -to $registers \
+            -through [get_pins u_ch*/*] -group_path_count 10 -endpoint_path_count 1 \
+            -fields {slew cap} -digits 3
+    }
+    with_output_to_variable ports {
+        report_checks -scenes $scene -path_delay $check -group_path_count 5 -endpoint_path_count 1 \
+            -digits 3
+    }
+    with_output_to_variable summary {
+        report_checks -scenes $scene -path_delay $check -from $registers -to $registers \
+            -format slack_only -digits 3
+    }
+    if {![regexp {clk\s+(-?[\d.]+)} $summary -> slack]} {
+        error "no slack of clk in $scene"
+    }
+    puts $channel "$scene $check slack $slack ns, register to register"
+    puts $channel $paths
+    puts $channel "$scene $check, register to register across a partition's edge"
+    puts $channel $crossing
+    puts $channel "$scene $check, all paths with ports, not judged here"
+    puts $channel $ports
+    puts "flat timing: $scene, worst $check slack $slack ns, register to register"
+    if {$slack < 0} {
+        lappend failed "$scene $check $slack"
+    }
+}
+close $channel
+
+if {[llength $failed]} {
+    error "flat timing misses: [join $failed {, }]"
+}

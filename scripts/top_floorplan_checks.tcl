@@ -1,0 +1,99 @@
+set partition epe_channel
+set max_channel 30.0
+set target_utilization 48.0
+set utilization_tolerance 3.0
+set failures 0
+
+proc result {ok text} {
+    if {$ok} {
+        puts "pass: $text"
+    } else {
+        puts "FAIL: $text"
+        incr ::failures
+    }
+}
+
+# gaps between partitions that face each other, in the top's layout. a gap without rows
+# is a plain channel and is held to the limit; the spine holds rows and cells, and is
+# only reported
+proc check_channels {block} {
+    set dbu [$block getDbUnitsPerMicron]
+    set partitions [lmap inst [$block getInsts] {
+        if {[[$inst getMaster] getName] ne $::partition} continue
+        set inst
+    }]
+    result [expr {[llength $partitions] == 4}] "[llength $partitions] partitions"
+    set rows [lmap row [$block getRows] {$row getBBox}]
+
+    set channels 0
+    foreach first $partitions {
+        foreach second $partitions {
+            if {[$first getName] >= [$second getName]} continue
+            set a [$first getBBox]
+            set b [$second getBBox]
+            set overlap_x [expr {min([$a xMax], [$b xMax]) - max([$a xMin], [$b xMin])}]
+            set overlap_y [expr {min([$a yMax], [$b yMax]) - max([$a yMin], [$b yMin])}]
+            if {$overlap_x > 0} {
+                set x0 [expr {max([$a xMin], [$b xMin])}]
+                set x1 [expr {min([$a xMax], [$b xMax])}]
+                set y0 [expr {min([$a yMax], [$b yMax])}]
+                set y1 [expr {max([$a yMin], [$b yMin])}]
+                set width [expr {($y1 - $y0) / double($dbu)}]
+            } elseif {$overlap_y > 0} {
+                set x0 [expr {min([$a xMax], [$b xMax])}]
+                set x1 [expr {max([$a xMin], [$b xMin])}]
+                set y0 [expr {max([$a yMin], [$b yMin])}]
+                set y1 [expr {min([$a yMax], [$b yMax])}]
+                set width [expr {($x1 - $x0) / double($dbu)}]
+            } else {
+                continue
+            }
+            set rows_inside 0
+            foreach row $rows {
+                if {[$row xMin] < $x1 && [$row xMax] > $x0 && [$row yMin] < $y1 && [$row yMax] > $y0} {
+                    incr rows_inside
+                }
+            }
+            set pair "[$first getName] to [$second getName]"
+            if {$rows_inside} {
+                puts [format "info: %s, %.2f um with %d rows, not a plain channel" $pair $width $rows_inside]
+            } else {
+                result [expr {$width <= $::max_channel}] \
+                    [format "%s, plain channel of %.2f um against at most %.1f" $pair $width $::max_channel]
+                incr channels
+            }
+        }
+    }
+    result [expr {$channels == 2}] "$channels plain channels between partitions, one in each column"
+}
+
+# utilization of the partition's placed core by cells and macros, fill and decap aside
+proc check_utilization {block} {
+    set cell_area 0.0
+    set macro_area 0.0
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight]}]
+        if {[$master isBlock]} {
+            set macro_area [expr {$macro_area + $area}]
+        } elseif {![regexp {^sg13g2_(fill|decap)_} [$master getName]]} {
+            set cell_area [expr {$cell_area + $area}]
+        }
+    }
+    set core [$block getCoreArea]
+    set utilization [expr {100.0 * ($cell_area + $macro_area) / ([$core dx] * double([$core dy]))}]
+    result [expr {[$block getName] eq $::partition}] "[$block getName] is the partition"
+    result [expr {abs($utilization - $::target_utilization) <= $::utilization_tolerance}] \
+        [format "partition utilization %.1f%% against %.1f%% +- %.1f" \
+            $utilization $::target_utilization $::utilization_tolerance]
+}
+
+read_db $::env(DB)
+switch -- $::env(CHECK) {
+    channels {check_channels [ord::get_db_block]}
+    utilization {check_utilization [ord::get_db_block]}
+    default {error "no check $::env(CHECK)"}
+}
+if {$failures} {
+    error "$failures floorplan checks failed"
+}

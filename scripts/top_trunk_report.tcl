@@ -1,0 +1,78 @@
+source flow/common/clock_nets.tcl
+
+set trunk_layers {Metal4 Metal5}
+
+read_db $::env(DB)
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+set pin_access_length [expr {$row_height / double($dbu)}]
+
+# every trunk net from the clk port to the last buffer before the leaves: its rule, and
+# its wire length by layer and width. a wire off the trunk layers, or narrower than
+# twice the layer's width, may only be a piece of pin access no longer than a row is
+# high: a via landing or the taper that the router leaves at a cell's pin
+set channel [open $::env(REPORT) w]
+puts $channel [format "%-28s %-12s %-10s %8s %10s" net rule layer "width um" "length um"]
+set nets [trunk_nets clk]
+set failed {}
+set wire_total 0.0
+set access_total 0.0
+foreach name $nets {
+    set net [$block findNet $name]
+    set rule [$net getNonDefaultRule]
+    set rule_name [expr {$rule eq "NULL" ? "none" : [$rule getName]}]
+    if {$rule eq "NULL"} {
+        lappend failed "$name has no non-default rule"
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+        lappend failed "$name is not routed"
+        continue
+    }
+    set lengths {}
+    set iterator [odb::dbWireShapeItr]
+    $iterator begin $wire
+    set shape [odb::dbShape]
+    while {[$iterator next $shape]} {
+        if {[$shape isVia]} continue
+        set layer [$shape getTechLayer]
+        set width [expr {min([$shape getDX], [$shape getDY])}]
+        set length [expr {max([$shape getDX], [$shape getDY]) / double($dbu)}]
+        set full [expr {[$layer getName] in $trunk_layers && $width >= 2 * [$layer getWidth]}]
+        if {$full} {
+            set wire_total [expr {$wire_total + $length}]
+        } elseif {$length <= $pin_access_length} {
+            set access_total [expr {$access_total + $length}]
+        } else {
+            lappend failed [format "%s has %.2f um on %s at %.2f um" $name $length [$layer getName] \
+                [expr {$width / double($dbu)}]]
+        }
+        set key [list [$layer getName] [expr {$width / double($dbu)}]]
+        if {![dict exists $lengths $key]} {
+            dict set lengths $key 0.0
+        }
+        dict set lengths $key [expr {[dict get $lengths $key] + $length}]
+    }
+    foreach key [lsort [dict keys $lengths]] {
+        lassign $key layer width
+        puts $channel [format "%-28s %-12s %-10s %8.2f %10.2f" $name $rule_name $layer $width [dict get $lengths $key]]
+    }
+}
+puts $channel ""
+set summary [format "trunk nets: %d, %.1f um on Metal4 and Metal5 at double width, %.1f um of pin access in pieces of at most %.2f um, %d faults" \
+    [llength $nets] $wire_total $access_total $pin_access_length [llength $failed]]
+puts $channel $summary
+foreach fault $failed {
+    puts $channel "FAIL: $fault"
+}
+close $channel
+puts $summary
+
+if {[llength $nets] == 0} {
+    error "no trunk nets found"
+}
+if {[llength $failed]} {
+    error "[llength $failed] trunk faults, such as [lindex $failed 0]"
+}
