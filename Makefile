@@ -19,6 +19,7 @@ endef
 include flow/channel/channel.mk
 include ci.mk
 include tests/tests.mk
+include signoff.mk
 
 # the top's netlist, where the top's own flow does not make it
 ifndef TOP_NETLIST
