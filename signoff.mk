@@ -1,7 +1,7 @@
 # the whole sign-off: every level from its sources to GDS, the sign-off command
 # on each, and the own checks that it does not make
 
-SIGNOFF_STEPS := channel-signoff top-final top-signoff top-signoff-scripts \
+SIGNOFF_STEPS := channel-signoff top-final top-signoff top-signoff-scripts eol-report \
     scan-shift-channel scan-shift-top xprop-rtl xprop-netlist
 
 .PHONY: top-signoff
@@ -21,3 +21,8 @@ signoff:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# the end-of-life timing of both levels as the sign-off read it
+.PHONY: eol-report
+eol-report:
+	python3 scripts/eol_report.py build/signoff/epe_channel build/signoff/epe_top | tee build/signoff/eol_report.txt

@@ -64,7 +64,8 @@ First round
      - high
      - The spine gets vertical TopMetal1 straps joined to the rails and to
        TopMetal2, within the top's 0.5% drop.
-     - Top-level grid, drop and LVS checks of the sign-off. Not run yet.
+     - Top-level sign-off, run t09: grid, ir (0.193% static drop against
+       0.5%) and lvs pass.
    * - R7
      - A START that waits for writes to drain makes the first run word depend
        on unrelated traffic and can lose a later STOP. START and STOP in one
@@ -89,8 +90,8 @@ First round
      - OCV stays in each mode's constraints. The script multiplies the late
        cell derate in force by 1.05 and sets only transitions and the trunk
        rule besides.
-     - Sign-off constraint check, and the end-of-life report of the derates
-       as read in every mode and corner. Not run yet.
+     - Sign-off sdc check of both levels (runs c07, t09), and the end-of-life
+       report of the derates as read in every mode and corner (run r01).
    * - R10
      - "First two kept" contradicts the odd and even rule. Rise, fall, rise in
        one word leaves the output low while the marker is high.
@@ -104,7 +105,8 @@ First round
      - low
      - The fast corner uses the SRAMs' -55 C view, the nearest one shipped,
        as the specification notes.
-     - Fast-corner sign-off run. Not run yet.
+     - Fast-corner timing of the sign-off runs c07 and t09, which read the
+       SRAMs' -55 C view. The specification notes it.
    * - R12
      - Port registers balanced to the partitions' insertion delay would leave
        about 0.1 ns on 1,308 outputs and need hold padding on 861 inputs.
@@ -112,8 +114,9 @@ First round
      - Budgets count from the mean clock arrival at the port registers, and
        the top's port registers are balanced as one group within 2% of the
        period of their mean.
-     - Top-level sign-off clock and constraint checks, and flat timing. Not
-       run yet.
+     - Top-level sign-off clocks and sdc checks (run t09: port registers
+       within 0.123 ns of their mean at the slow corner, against 0.143 ns),
+       and flat timing across the levels (run t09).
 
 Second round
 ------------

@@ -61,8 +61,8 @@ spine's 1,536 bus flops and are not placed yet, and its port registers are
 balanced only to 2% of the period, while every partition port has its
 register (``in_q``, the table-write registers, ``out_q``) next to the pin and
 needs well under a third of its share. A minimum of 0 asks no hold delay of
-the top. Hold across the boundary is judged once both levels have their
-clock trees.
+the top. Across the boundary, flat timing of both routed levels (run t09)
+gives +2.420 ns of setup and +0.182 ns of hold.
 
 Every input is driven by ``sg13g2_buf_4`` and every output loads 20 fF, as at
 the top. The timing views of the partition are written from the same
@@ -121,12 +121,21 @@ The core reaches 5 um from the die edge, since the partitions must lie inside
 it, but rows exist only in the spine. The channels carry placement blockages
 as well.
 
-The port registers lie in bands across the spine, each as deep as its cells
-need at a density of 0.5. In run t05 the north band (input registers and the
-first bus stage, with their port buffers) is 175.2 um deep, the control band
-below it (decoders and run control) 80.7 um and the south band (second bus
-stage and output registers) 282.0 um. The control band lies beside the north
-partitions' input pins (y 1,169 to 1,407 um).
+The port registers lie in bands across the spine. The north band holds the
+input registers and the first bus stage with their port buffers, the control
+band below it the decoders and the run control with the gates between their
+registers, and the south band the second bus stage and the output registers.
+The north and south bands are as deep as their cells need at a density of
+0.5. The control band (y 1,216.6 to 1,382.2 um) is filled only to 0.3,
+because the 768 bus nets from the north band cross it, and it lies beside the
+north partitions' input pins. Cells that placement leaves inside a band join
+it before each legalization, so that no buffer is pushed to a band's edge.
+Global routing takes layer adjustments of 0.40 on Metal2, 0.30 on Metal3 and
+0.15 above, lower than the partition's because the spine's rows are filled to
+at most half. An antenna diode sits in the spine's rows level with each
+partition input pin, and beside each gate that a partition output drives,
+since the partition's abstract carries no antenna values. These figures are
+those of runs t06 to t09.
 
 The power grid has TopMetal2 straps of 10 um at a pitch of 60 um across the
 whole die, which cover 33% of the layer, above its minimum density of 25%.

@@ -255,3 +255,14 @@ in force by 1.05 for aging (1.1025 here), sets the transition limits of 0.8
 and 0.4 ns, and defines the non-default rule for trunk nets. Every mode's
 constraints and every flow stage read it. Setup is signed off at the slow
 corner and hold at the fast corner with these derates.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 9fe7e56, the last commit that changed ``rtl/``.
+Both levels were routed and signed off on it (runs c07 and t09), and no run
+since has asked for an RTL change: the one fault found after routing (scan
+outputs unknown in functional mode) is mended where the scan chains are
+stitched. A later change to the RTL needs a reason from a sign-off report, a
+review finding or a failing test, named in its commit, and reruns the whole
+sign-off of both levels.
