@@ -10,42 +10,57 @@ channel design (`epe_channel`) under a top (`epe_top`) that decodes in-band
 configuration packets, aligns channel starts and carries the sequencer's
 768-bit sample bus across the spine.
 
-![placed top, run t05](runs/t05_top_placed.png)
+![routed top, run t09](runs/t09_top_signoff.png)
 
-The placed top of run t05: the four partitions as abstracts (`u_ch0` and
+The routed top of run t09: the four partitions as abstracts (`u_ch0` and
 `u_ch2` in R0 on the west, `u_ch1` and `u_ch3` in MY on the east) and the
-spine with its north and south port-register bands.
+spine with its port-register bands. The routed partition is in
+`runs/c07_channel_routed.png`.
 
 ## Targets and results
 
-Placement figures come from commit 3a7a617 (runs c05 and t05), and the
-bench, coverage and mutant figures from commit b8e7428. Timing is at
-placement on ideal clocks; nothing is routed or signed off yet.
+Both levels give SIGNOFF PASS: the partition in run c07 and the top in run
+t09, on the RTL frozen at commit 9fe7e56 and the flow of commit 0efcf61.
+Timing is the sign-off's, on extracted parasitics, with 5% OCV, the aging
+derate (late cells 1.1025) and the uncertainty, setup at slow_1p08V_125C and
+hold at fast_1p32V_m40C.
 
 | target | specification | measured | run |
 | --- | --- | --- | --- |
-| sample clock | 7.142 ns at slow_1p08V_125C | partition +0.762 ns, top +2.293 ns worst setup slack at placement, with OCV, aging derate and uncertainty | c05, t05 |
-| hold | 50 ps uncertainty, fast corner | not judged before the clock tree (ideal-clock misses of 0.203 ns at the partition's SRAM inputs) | c05 |
+| setup, end of life | 7.142 ns at slow_1p08V_125C | +0.645 ns partition, +2.265 ns top; flat across the levels +0.645 ns | c07, t09 |
+| hold, end of life | 50 ps uncertainty, fast corner | +0.120 ns partition, +0.071 ns top; flat +0.073 ns | c07, t09 |
+| scan shift | 40 ns, all modes timed | setup +28.6 ns, hold met in both levels | c07, t09, r01 |
+| derates as read | 1.1025 late cells, 1.05 late nets, 0.95 early | as specified in every mode and corner of both levels | r01 |
+| clock transition | at most 0.4 ns | 0.221 ns partition, 0.320 ns top (worst pin of the tree, any corner) | c07, t09 |
+| clock trunks | Metal4 and Metal5, double width | 75 partition and 85 top trunk nets at 0.40 um on Metal4 and Metal5, apart from pin access | c07, t09 |
+| port registers | within 2% of the period of their mean | 0.123 ns from the mean (limit 0.143 ns) | t09 |
 | throughput | 16 samples per clock per channel | 16 | bench `test=workload,seed=1` |
-| latency | at most 12 cycles, equal on all channels; bus exactly 2 | 10 on all channels; bus 2 | bench `test=workload,seed=1`, every run |
-| partition utilization | 48% | 48.0% of 1,059.84 x 756 um | c05 |
-| cells | about 14,000 per partition, 9,000 at the top | 7,427 per partition (TAPS 8, the largest allowed), 10,335 at the top after placement | c05, t05 |
-| channel between partitions | at most 30 um | 20.16 um | t05 |
-| testbench | self-checking, against the model | 10 of 10 runs pass | bench |
-| coverage | 90% lines and branches | 100% and 100% at both levels | signoff coverage |
-| mutants | 26 of 30, 14 of 20 in control | 30 of 30, 18 of 20 at both levels | signoff mutants |
-| static IR drop | 1.5% partition, 0.5% top | not run | |
-| DRC, LVS, antennas | clean | not run | |
+| latency | at most 12 cycles, equal on all channels; bus exactly 2 | 10 on all channels; bus 2 | bench, every run |
+| partition utilization | 48% | 48.0% at placement, 48.8% with the tree and repairs | c05, t09 |
+| channels between partitions | at most 30 um | 20.16 um | t09 |
+| static IR drop | 1.5% partition, 0.5% top, 2% in all | 0.043%, 0.193%, 0.237% | c07, t09 |
+| DRC, LVS, antennas | clean | clean at both levels (the kit's extra DRC rules not run at the top) | c07, t09 |
+| power, workload | | 14.9 mW per partition, 102.3 mW the whole block | c07, t09 |
+| cells | about 14,000 per partition, 9,000 at the top | 7,423 per partition at synthesis (TAPS 8, the largest allowed), 4,380 at the top | c07, t09, s01 |
+| testbench | self-checking, against the model | 10 of 10 runs pass on the RTL and on both netlists | c07, t09 |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 30 of 30 and 18 of 20 at both levels | ci |
+| scan chains | 4 per partition, 4 in the top, at most 1,000 flops | 20 chains of 281 to 626 flops, all 7,009 flops shifted | v01 |
 
 ## How to build and test
 
 The test command is `make ci` (what `.ci/run` calls). It runs the
-sign-off command's lock, design, bench and mutant checks on both levels,
-the partition flow through global placement with the equivalence proof of
-its last netlist, the early sign-off of both levels and the floorplan check.
-`make channel-place`, `make top-place` and `make channel-abstract` build the
-placed levels and the partition's views. `build/` holds every result and
-can be a link to a cache folder.
+sign-off command's lock, design, bench, coverage and mutant checks on both
+levels, the partition flow through scan stitching with the equivalence proof
+of its last netlist, the early sign-off of both levels and the floorplan
+check, in about five minutes.
+
+`make signoff` rebuilds both levels from a clean checkout to GDS
+(`channel-final`, `channel-abstract`, `top-final`), runs the whole sign-off
+of each level and then the own checks: clock transition and trunk reports of
+both levels, flat timing, channel widths, utilization, the IR split, the
+end-of-life report, the scan shift through every chain and the four-state
+reset runs. It prints a count of passed and failed steps. `build/` holds
+every result and can be a link to a cache folder.
 
 The sign-off is the machine's `signoff` command, configured in `signoff/`;
 only SIGNOFF PASS counts as signed off. The team's synthesis,
@@ -64,13 +79,18 @@ step each runs are listed in `tools/README.rst`.
 
 ## Status
 
-Closed: the specification, the RTL of both levels, the reference model and
-testbench (passing, with coverage and mutants), the constraints of both
-modes and the derate script, and both levels placed on their floorplans with
-setup met at placement.
+Closed: the specification and interface, the RTL of both levels (frozen),
+the reference model and testbench with coverage and mutants in CI, the
+constraints of both modes and the end-of-life derate script, and both levels
+taken to GDS and signed off by the sign-off command, with the own checks of
+`make signoff` (clock transition, trunk layers, flat timing, channel widths,
+utilization, IR split, end-of-life report, scan shift and four-state reset).
 
-Open: scan stitching, clock trees, routing, GDS and the full sign-off runs
-of both levels; the scan-shift and four-state simulations of the netlists;
-flat timing across the hierarchy; the IR split. The partition's synthesized
-size is about half the plan's estimate of 14,000 cells although TAPS is at
-its maximum of 8; nothing was added or removed to reach the estimate.
+Open: the four-state reset run of the routed netlists found scan outputs
+unknown in functional mode (run v02); the scan outputs are being gated by
+`scan_en` where the chains are stitched. Not run: the kit's extra DRC rules
+and density checks at the top, and the stricter antenna deck on the merged
+GDS. The partition's synthesized size is about half the plan's estimate of
+14,000 cells although TAPS is at its maximum of 8; nothing was added or
+removed to reach the estimate. The mutant runs leave two survivors per level,
+listed with their reasons in `doc/verification.rst`.
