@@ -94,6 +94,16 @@ in brackets.
      - 0
      - 400,519 (50.0%)
      - c06_routed
+   * - c08
+     - channel RTL, 7,423 cells, gated scan outputs
+     - partition sign-off, PASS
+     - +0.655
+     - 0
+     - +0.118
+     - 0
+     - 0
+     - 400,249 (50.0%)
+     - c08_scan_out_gating
    * - t01
      - top, trial netlist, stand-in views
      - top placement
@@ -184,6 +194,16 @@ in brackets.
      - 0
      - 237,568 (22.8%)
      - t09_top_signoff
+   * - t10
+     - top RTL, 4,380 cells, c08 views, gated scan outputs
+     - top sign-off, PASS
+     - +2.220
+     - 0
+     - +0.041
+     - 0
+     - 0
+     - 232,782 (22.3%)
+     - c08_scan_out_gating
 
 From c06 on, the partition is routed. Its WNS and hold are the sign-off's on
 the extracted layout with propagated clocks, the overflow is that of the

@@ -65,7 +65,10 @@ unknown bit on any output, so ``xprop-netlist`` fails until one of these is
 done: a reset on the payload shift register, chain 0 ended on a flop with a
 reset, or ``scan_out`` in mode ``func`` excluded from that rule in the
 documents. The same four bits failed on the netlists at first stitching
-(``8_scan_chains`` and ``5_global_place``).
+(``8_scan_chains`` and ``5_global_place``). Runs c08 and t10 gate every
+``scan_out`` with ``scan_en`` where the chains are stitched, and both runs of
+``xprop-netlist`` pass on their netlists (record c08 and t10: scan outputs
+gated by scan_en).
 
 With mixed reset traffic the netlist passes because stream 0 saw a payload
 word during reset. The reset length was swept on seed 1 with the plusarg

@@ -232,8 +232,8 @@ foreach inst [$block getInsts] {
 result [expr {$scan > 0 && $plain == 0}] "$scan scan flops, $plain plain flops or latches"
 result [expr {$unreached == 0}] "$unreached scan enables not driven from scan_en"
 
-# scan chains from each scan_in to its scan_out, through scan inputs, buffers and pairs
-# of inverters alone, together holding every scan flop once
+# scan chains from each scan_in to its scan_out, through scan inputs, buffers, pairs of
+# inverters and an AND with scan_en alone, together holding every scan flop once
 proc next_in_chain {net {inverted 0}} {
     set found {}
     foreach iterm [$net getITerms] {
@@ -247,6 +247,11 @@ proc next_in_chain {net {inverted 0}} {
             lappend found {*}[next_in_chain [[$inst findITerm X] getNet] $inverted]
         } elseif {[regexp {^sg13g2_inv_} $master]} {
             lappend found {*}[next_in_chain [[$inst findITerm Y] getNet] [expr {!$inverted}]]
+        } elseif {[regexp {^sg13g2_and2_} $master] && $pin in {A B}} {
+            set enable [[$inst findITerm [expr {$pin eq "A" ? "B" : "A"}]] getNet]
+            if {$enable ne "NULL" && [from_scan_enable $enable]} {
+                lappend found {*}[next_in_chain [[$inst findITerm X] getNet] $inverted]
+            }
         }
     }
     foreach bterm [$net getBTerms] {

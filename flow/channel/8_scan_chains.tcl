@@ -43,6 +43,8 @@ proc snake_order {flops from_east} {
     return $ordered
 }
 
+set gate_master [[ord::get_db] findMaster sg13g2_and2_1]
+
 # each chain takes a band of the rows, leaves the spine edge along its northern half
 # and comes back along its southern half, so that both of its ends lie near the pins
 set by_height [lsort -real -decreasing -index 2 $flops]
@@ -63,18 +65,29 @@ for {set chain 0} {$chain < $chains} {incr chain} {
         set previous [[[$inst findITerm Q] getNet] getName]
     }
 
-    # the output buffer of scan_out[n] takes the last flop in place of its tie cell
+    # the output buffer of scan_out[n] takes the last flop in place of its tie cell,
+    # through an AND with the scan enable. the last flop of a chain may have no reset,
+    # and the gate holds scan_out low in mode func from reset on
     set port_net [[$block findBTerm "scan_out\[$chain\]"] getNet]
     set buffer [[$port_net getFirstOutput] getInst]
     set buffer_input [$buffer findITerm A]
     set tie_net [$buffer_input getNet]
     $buffer_input disconnect
-    $buffer_input connect [$block findNet $previous]
     if {[llength [$tie_net getITerms]] == 1} {
         odb::dbInst_destroy [[$tie_net getFirstOutput] getInst]
         odb::dbNet_destroy $tie_net
     }
-    puts "scan chain $chain: [llength $ordered] flops, scan_in\[$chain\] to scan_out\[$chain\]"
+
+    # the gate beside the output buffer, enabled from the last flop's leaf of the scan_en tree
+    set gate [odb::dbInst_create $block $gate_master scan_out_gate$chain]
+    $gate setLocation {*}[$buffer getLocation]
+    $gate setPlacementStatus PLACED
+    [$gate findITerm A] connect [$block findNet $previous]
+    [$gate findITerm B] connect [[[lindex $ordered end 0] findITerm SCE] getNet]
+    set gated_net [odb::dbNet_create $block scan_out_gated$chain]
+    [$gate findITerm X] connect $gated_net
+    $buffer_input connect $gated_net
+    puts "scan chain $chain: [llength $ordered] flops, scan_in\[$chain\] to scan_out\[$chain\] through [$gate getName]"
 }
 
 # a buffer at each scan input, which buffer_ports passed over while it drove nothing
@@ -84,6 +97,13 @@ foreach port [get_ports scan_in*] {
     insert_buffer -buffer_cell sg13g2_buf_1 -net [get_full_name [get_nets -of_objects $port]] \
         -buffer_name scan_in_port$chain -net_name scan_in_buffered$chain
 }
+
+# the scan_en tree, now with the gates on it. scan_en is held by case analysis in every
+# mode, which keeps its nets out of every later repair, so the case is lifted for this one
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
+repair_design
+set_case_analysis 0 [get_ports scan_en]
 
 estimate_parasitics -placement
 check_unconstrained

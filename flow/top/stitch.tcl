@@ -7,6 +7,7 @@ set flops [lmap inst [$block getInsts] {
 }]
 set flops [lsort -integer -index 1 $flops]
 set port_buffer [[ord::get_db] findMaster sg13g2_buf_1]
+set port_gate [[ord::get_db] findMaster sg13g2_and2_1]
 set total [llength $flops]
 
 for {set chain 0} {$chain < $scan_chains} {incr chain} {
@@ -56,10 +57,25 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     set input [$driver findITerm A]
     set constant [$input getNet]
     $input disconnect
-    $input connect $previous
     if {[llength [$constant getITerms]] == 1} {
         odb::dbInst_destroy [[lindex [$constant getITerms] 0] getInst]
         odb::dbNet_destroy $constant
     }
-    puts "stitch: chain from scan_in\[$port\] to scan_out\[$port\], [llength $members] flops"
+
+    # an AND with the scan enable between the last flop and the buffer holds the port
+    # low in mode func, since the last flop may have no reset. the gate sits at the
+    # buffer and takes the enable from the last flop's own net
+    set tail [lindex $members end 0]
+    set gate [odb::dbInst_create $block $port_gate "scan_out_gate_$port"]
+    $gate setLocation {*}[$driver getLocation]
+    $gate setPlacementStatus PLACED
+    if {[$driver getGroup] ne "NULL"} {
+        [$driver getGroup] addInst $gate
+    }
+    [$gate findITerm A] connect $previous
+    [$gate findITerm B] connect [[$tail findITerm SCE] getNet]
+    set gated [odb::dbNet_create $block "scan_out_gated_$port"]
+    [$gate findITerm X] connect $gated
+    $input connect $gated
+    puts "stitch: chain from scan_in\[$port\] to scan_out\[$port\], [llength $members] flops, through [$gate getName]"
 }

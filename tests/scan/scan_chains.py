@@ -6,6 +6,7 @@ import sys
 
 SCAN_FLOP = re.compile(r"sg13g2_sdfrbpq_\d+$")
 CLOCK_GATE = re.compile(r"sg13g2_slgcp_\d+$")
+OUTPUT_GATE = re.compile(r"sg13g2_and2_\d+$")
 
 
 def read_liberty(paths):
@@ -265,6 +266,13 @@ def trace(level, limit, scan_in="scan_in", scan_out="scan_out", scan_en="scan_en
                     status = f"broken: {source} has no driver"
                 break
             cell, name, pin, pins = found
+            # scan_out may be gated by an AND with scan_en after the chain's last flop
+            if OUTPUT_GATE.match(cell) and flops_on_chain == 0 and not parts:
+                enabled = [p for p in ("A", "B") if level.through_buffers(pins[p][0]) == (scan_en, None, False)]
+                if len(enabled) == 1:
+                    net = pins["B" if enabled == ["A"] else "A"][0]
+                    parts.append(f"{name}&{scan_en}")
+                    continue
             if cell in level.partitions:
                 partition = level.partitions[cell]["chains"].get(pin)
                 if partition is None:
