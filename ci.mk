@@ -1,7 +1,7 @@
 # continuous integration, as the README gives it
 
 CI_OUT := build/ci
-CI_STEPS := bench-epe_channel bench-epe_top ci-channel early check-floorplan
+CI_STEPS := tool-check bench-epe_channel bench-epe_top ci-channel early check-floorplan
 
 # function checks of each level: lock, design description, bench, coverage and mutants
 CI_CHECKS ?= lock,design,bench,coverage,mutants
@@ -23,3 +23,10 @@ ci:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# the design tools come with the machine and cannot be installed by CI
+.PHONY: tool-check
+tool-check:
+	@for tool in signoff $(SYNTH) $(PNR) $(EQUIV) $(SIM) $(OPENROAD) verilator; do \
+	  command -v $$tool > /dev/null || { echo "$$tool is not on PATH"; exit 1; }; \
+	done

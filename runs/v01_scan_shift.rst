@@ -54,7 +54,7 @@ bit at ``scan_out`` exactly the chain's length later.
 Simulator
 ---------
 
-The simulator (Poppy 2026-12-14) ran the kit's own cell and SRAM models with
+The simulator (the version in the tool notes) ran the kit's own cell and SRAM models with
 specify blocks off, four-state from unknown flops, on one thread. It shifted
 through the routed clock trees and the clock gates without losing a bit, so no
 model of our own was needed. Icarus was tried and refused the testbench's
