@@ -1,6 +1,6 @@
 CHANNEL ?= build/epe_channel
 CHANNEL_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/epe_channel.json'))['files']))")
-CHANNEL_SETTINGS := flow/common/kit.tcl flow/common/stage.tcl flow/common/checks.tcl flow/common/clock_nets.tcl \
+CHANNEL_SETTINGS := flow/common/kit.tcl flow/common/stage.tcl flow/common/checks.tcl flow/common/clock_nets.tcl flow/common/scan.tcl \
     $(LAYOUT_HOOKS) \
     flow/channel/config.tcl constraints/epe_channel.func.sdc constraints/eol_derate.tcl
 
