@@ -223,3 +223,22 @@ adjustments (0.40 on Metal2, 0.30 on Metal3 and 0.15 above). The first figure
 of t06 was taken with the partition's adjustments and the one in brackets
 with the top's. The DRC count is the router's, and the timing of t08 and t09 that of
 the sign-off on the routed top.
+
+Records of other kinds:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - record
+     - content
+   * - s01_taps
+     - synthesized size of the partition at each ``TAPS`` value
+   * - v01_scan_shift
+     - scan shift through every chain of both levels
+   * - v02_four_state_reset
+     - four-state reset runs of the RTL and the routed netlists
+   * - r01_end_of_life
+     - end-of-life timing of every mode and corner, and the clock trunk reports
+   * - r02_clean_signoff
+     - ``make signoff`` from a clean checkout, both levels SIGNOFF PASS

@@ -87,7 +87,8 @@ constraints of both modes and the end-of-life derate script, and both levels
 taken to GDS and signed off by the sign-off command, with the own checks of
 `make signoff` (clock transition, trunk layers, flat timing, channel widths,
 utilization, IR split, end-of-life report, scan shift and four-state reset).
-A clean checkout rebuilt both levels and signed them off with `make signoff`.
+A clean checkout of commit 69caeaa rebuilt both levels and signed them off
+with `make signoff`, 9 of 9 steps passing (run r02).
 
 Open and not run: the kit's extra DRC rules and density checks at the top,
 and the stricter antenna deck on the merged GDS, were not run. The top's
