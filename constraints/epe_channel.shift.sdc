@@ -3,9 +3,11 @@ create_clock -name clk -period 40.0 [get_ports clk]
 set_clock_uncertainty -setup 0.2 [get_clocks clk]
 set_clock_uncertainty -hold 0.05 [get_clocks clk]
 
-# scan_en is held high in this mode, so every flop loads from its scan input and every
-# clock gate is open
-set_case_analysis 1 [get_ports scan_en]
+# scan_en is left free in this mode and timed like every other input, a quarter of the
+# period from the mean clock arrival: its paths to every scan flop's enable and every
+# clock gate's test enable are checked at the slow and fast corners, and so are both the
+# shift paths (scan_en high) and the capture paths (scan_en low) at this period. a case
+# analysis here would leave its buffer tree untimed
 
 # on-chip variation, then aging and the end-of-life limits
 set timing_derate_late 1.05

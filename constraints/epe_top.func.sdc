@@ -13,8 +13,11 @@ set_timing_derate -early 0.95
 set_timing_derate -late $timing_derate_late
 source [file join [file dirname [info script]] eol_derate.tcl]
 
-# drivers and loads at the pins
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# drivers and loads at the pins, without drivers for the timing views (no_driving_cell),
+# where a driving cell on the clock port would enter every arc
+if {![info exists ::no_driving_cell] || !$::no_driving_cell} {
+    set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+}
 set_load 0.020 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -107,6 +107,56 @@ foreach mode {func shift} {
         lappend failed "$scene $check $slack"
     }
 }
+
+# scan_en in mode shift, from the top's port through the top's buffer tree and across
+# each partition's edge into its own, to every scan flop's enable, every clock gate's
+# test enable and the scan-out gates; and the worst transition on that tree at the slow
+# corner, against the design's limit
+set scene shift_$corner
+set scan_enable [get_ports scan_en]
+with_output_to_variable enable_paths {
+    report_checks -scenes $scene -path_delay $check -from $scan_enable -group_path_count 10 \
+        -endpoint_path_count 1 -fields {slew cap fanout} -digits 3
+}
+with_output_to_variable enable_summary {
+    report_checks -scenes $scene -path_delay $check -from $scan_enable -format slack_only -digits 3
+}
+if {![regexp {clk\s+(-?[\d.]+)} $enable_summary -> enable_slack]} {
+    error "no slack of clk from scan_en in $scene"
+}
+set tree_pins [get_fanout -from $scan_enable -flat]
+set crossing_pins [lsearch -all -inline -glob [lmap pin $tree_pins {get_full_name $pin}] u_ch*/*]
+if {[llength $tree_pins] < 4 || ![llength $crossing_pins]} {
+    error "the scan_en tree has [llength $tree_pins] pins, [llength $crossing_pins] inside a partition"
+}
+set worst_slew 0.0
+set worst_pin ""
+foreach pin $tree_pins {
+    foreach edge {rise fall} {
+        set slew [get_property $pin slew_max_$edge]
+        if {$slew eq ""} {
+            error "no slew at [get_full_name $pin]"
+        }
+        if {$slew > $worst_slew} {
+            set worst_slew $slew
+            set worst_pin [get_full_name $pin]
+        }
+    }
+}
+puts $channel "$scene $check slack $enable_slack ns, from scan_en"
+puts $channel "$scene scan_en tree: [llength $tree_pins] pins, worst transition [format %.3f $worst_slew] ns at $worst_pin"
+puts $channel $enable_paths
+puts "flat timing: $scene, worst $check slack $enable_slack ns, from scan_en"
+if {$enable_slack < 0} {
+    lappend failed "$scene $check $enable_slack from scan_en"
+}
+if {$corner eq "slow"} {
+    puts "flat timing: $scene, scan_en tree of [llength $tree_pins] pins, worst transition\
+        [format %.3f $worst_slew] ns at $worst_pin (limit $eol::data_transition)"
+    if {$worst_slew > $eol::data_transition} {
+        lappend failed "$scene scan_en transition $worst_slew"
+    }
+}
 close $channel
 
 if {[llength $failed]} {

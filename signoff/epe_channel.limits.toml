@@ -27,3 +27,8 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_samples_per_clock"
 min = 16
+
+# outline at RTL freeze: cells and SRAMs at 48% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 801400

@@ -71,3 +71,8 @@ min = 16
 [[goal]]
 figure = "bench_latency_cycles"
 max = 12
+
+# outline at RTL freeze: four partition outlines, the spine and the channels
+[[goal]]
+figure = "die_area_um2"
+max = 4468300

@@ -10,6 +10,11 @@ buffer_ports -inputs -outputs
 insert_buffer -buffer_cell sg13g2_buf_4 -net [get_full_name [get_nets -of_objects [get_ports scan_en]]] \
     -buffer_name scan_en_port -net_name scan_en_buffered
 
+# the repairs after the clock tree rebuffered the port net and hung flops on it, so the
+# port buffer and its input net are kept from every later repair
+set_dont_touch [get_cells scan_en_port]
+set_dont_touch [get_nets -of_objects [get_ports scan_en]]
+
 global_placement -timing_driven -density $place_density
 
 # placement repair, with -case_ports so that scan_en gets its buffer tree

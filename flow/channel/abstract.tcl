@@ -14,10 +14,10 @@ if {$corner eq "lef"} {
     set ::clock_tree_built 1
     stage_open [list $corner] $sdc_func
 
-    # the AND gates at scan_out are held open, so that the views keep the chains'
-    # clock-to-output arcs of mode shift. scan_en at 0 would hold those pins at 0 and
-    # leave them without an arc
-    set_case_analysis 1 [get_pins scan_out_gate*/B]
+    # scan_en is freed from the mode's case analysis, so that the view carries its setup
+    # and hold arcs and the chains' clock-to-output arcs through the scan-out gates. the
+    # top holds it in mode func
+    unset_case_analysis [get_ports scan_en]
     lassign [dict get $kit_corners $corner] cells
     read_spef $::env(HANDOFF_DIR)/${design}_$cells.spef
     write_timing_model -corner $corner -library_name ${design}_$cells $folder/${design}_$cells.lib

@@ -29,5 +29,6 @@ report_checks -path_delay $side -group_path_count 20 -endpoint_path_count 1 \
 report_checks -path_delay $side -group_path_count 200 -format end -digits 3 > $prefix.ends.rpt
 report_checks -path_delay $side -from [all_inputs -no_clocks] -digits 3 > $prefix.inputs.rpt
 report_checks -path_delay $side -to [all_outputs] -digits 3 > $prefix.outputs.rpt
+report_checks -path_delay $side -from [get_ports scan_en] -group_path_count 5 -digits 3 > $prefix.scan_en.rpt
 write_sdc -digits 4 $prefix.sdc
 report_check_types -max_slew -max_capacitance -max_fanout -violators -digits 3 > $prefix.electrical.rpt

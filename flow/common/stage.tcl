@@ -15,19 +15,22 @@ proc stage_libraries {corners} {
 }
 
 # every warning while the constraints are read stops the stage, so that a name that
-# matches nothing, or a delay without its clock, is never passed over. STA-1556 only
-# says that a mode has a scene for each corner
+# matches nothing, or a delay without its clock, is never passed over. the tool layer
+# names the few that are expected (hook_expected_sdc_warning)
 proc stage_constraints {sdc {mode ""}} {
     set options [expr {$mode eq "" ? {} : [list -mode $mode]}]
     with_output_to_variable messages {
         read_sdc {*}$options $sdc
     }
     puts -nonewline $messages
-    set warnings [regexp -all -inline -line {^\[WARNING (?!STA-1556).*$} $messages]
+    set warnings [lmap line [regexp -all -inline -line {^\[WARNING .*$} $messages] {
+        if {[hook_expected_sdc_warning $line]} continue
+        set line
+    }]
     if {[llength $warnings]} {
         error "$sdc: [llength $warnings] warnings while reading\n[join $warnings \n]"
     }
-    source $::kit_rc
+    kit_apply_rc
 }
 
 # the database of the stage before, with the libraries of the corners given
