@@ -2,7 +2,8 @@ CHANNEL ?= build/epe_channel
 CHANNEL_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/epe_channel.json'))['files']))")
 CHANNEL_SETTINGS := flow/common/kit.tcl flow/common/stage.tcl flow/common/checks.tcl flow/common/clock_nets.tcl flow/common/scan.tcl \
     $(LAYOUT_HOOKS) \
-    flow/channel/config.tcl constraints/epe_channel.func.sdc constraints/eol_derate.tcl
+    flow/channel/config.tcl constraints/epe_channel.func.sdc constraints/epe_channel.shift.sdc \
+    constraints/eol_derate.tcl
 
 # synthesis
 $(CHANNEL)/1_synth/key: $(CHANNEL_RTL) rtl/epe_config.vh designs/epe_channel.json $(SYNTH_SCRIPT) \
@@ -37,9 +38,10 @@ $(eval $(call channel_stage,12_detail_route,$(CHANNEL)/11_global_route/11_global
 $(eval $(call channel_stage,13_eco,$(CHANNEL)/12_detail_route/12_detail_route.odb))
 $(eval $(call channel_stage,14_fill,$(CHANNEL)/13_eco/13_eco.odb))
 
-# final layout, netlist, constraints and parasitics. the extraction rules are nominal,
-# so each corner's parasitics are scaled as the sign-off scales them: capacitance times
-# 1.12 at the slow corner and 0.88 at the fast one
+# final layout, netlist, constraints and parasitics. the parasitics are extracted from
+# the DEF by OpenROAD's extractor (tools/README.rst gives the reason). the extraction
+# rules are nominal, so each corner's parasitics are scaled as the sign-off scales them:
+# capacitance times 1.12 at the slow corner and 0.88 at the fast one
 CHANNEL_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 CHANNEL_SPEF := $(foreach corner,$(CHANNEL_CORNERS),$(CHANNEL)/handoff/epe_channel_$(corner).spef)
 CHANNEL_HANDOFF := $(CHANNEL)/final/epe_channel.odb $(CHANNEL)/final/epe_channel.def $(CHANNEL)/final/epe_channel.v \
@@ -47,13 +49,15 @@ CHANNEL_HANDOFF := $(CHANNEL)/final/epe_channel.odb $(CHANNEL)/final/epe_channel
     $(CHANNEL_SPEF)
 spef_scale = $(if $(findstring slow,$(1)),1.12,$(if $(findstring fast,$(1)),0.88,1.0))
 
-$(CHANNEL)/final/key: flow/channel/final.tcl scripts/scale_spef.py $(CHANNEL_SETTINGS) \
+$(CHANNEL)/final/key: flow/channel/final.tcl scripts/extract_spef.tcl scripts/scale_spef.py $(CHANNEL_SETTINGS) \
     constraints/epe_channel.shift.sdc $(CHANNEL)/14_fill/14_fill.odb FORCE
 	$(call write_key)
 
 $(CHANNEL_HANDOFF) &: $(CHANNEL)/final/key
 	STAGE_DIR=$(@D) HANDOFF_DIR=$(CHANNEL)/handoff STAGE_IN=$(CHANNEL)/14_fill/14_fill.odb \
 	    $(call layout,flow/channel/final.tcl,$(@D)/final.log)
+	DEF=$(@D)/epe_channel.def EXTRA_LEFS= SPEF=$(@D)/epe_channel.spef \
+	    $(OPENROAD) -no_init -exit scripts/extract_spef.tcl > $(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; exit 1; }
 	$(foreach corner,$(CHANNEL_CORNERS),python3 scripts/scale_spef.py $(call spef_scale,$(corner)) \
 	    $(@D)/epe_channel.spef $(CHANNEL)/handoff/epe_channel_$(corner).spef;)
 

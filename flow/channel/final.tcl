@@ -1,8 +1,7 @@
 source flow/common/stage.tcl
 source flow/channel/config.tcl
 
-# the layout, its netlist, the constraints of both modes as the tree left them, and the
-# parasitics of the routed wires
+# the layout, its netlist and the constraints of both modes as the tree left them
 set ::clock_tree_built 1
 set folder $::env(STAGE_DIR)
 set handoff $::env(HANDOFF_DIR)
@@ -17,7 +16,3 @@ foreach mode {func shift} {
     set_mode $mode
     write_sdc -digits 4 $handoff/$design.$mode.sdc
 }
-
-# the rules hold one nominal model, which the make rule scales for each corner
-extract_parasitics -ext_model_file $kit_rcx_rules
-write_spef $folder/$design.spef

@@ -32,3 +32,45 @@ proc kit_lefs {} {
     }
     return $lefs
 }
+
+# cut resistance of each cut layer as the technology LEF gives it, in ohms
+proc kit_cut_resistance {} {
+    set channel [open $::kit_tech_lef]
+    set text [read $channel]
+    close $channel
+    set cuts {}
+    set layer ""
+    foreach line [split $text \n] {
+        set line [string trim $line]
+        if {[regexp {^LAYER (\S+)$} $line -> name]} {
+            set layer $name
+            set cut 0
+        } elseif {$layer ne "" && [regexp {^TYPE\s+CUT\s*;} $line]} {
+            set cut 1
+        } elseif {$layer ne "" && $cut && [regexp {^RESISTANCE\s+([\d.]+)\s*;} $line -> ohms]} {
+            lappend cuts $layer $ohms
+            set layer ""
+        } elseif {$layer ne "" && $line eq "END $layer"} {
+            if {$cut} {
+                error "kit_cut_resistance: cut layer $layer has no resistance in $::kit_tech_lef"
+            }
+            set layer ""
+        }
+    }
+    if {[llength $cuts] != 14} {
+        error "kit_cut_resistance: [expr {[llength $cuts] / 2}] cut layers in $::kit_tech_lef, 7 expected"
+    }
+    return $cuts
+}
+
+# the platform's wire and via values for estimates. its via values (2 ohm and less) also
+# overwrite the cut resistance that extraction reads, a tenth of the technology LEF's and
+# of what the sign-off extracts with, so every cut layer gets the LEF's value back, for
+# estimates and extraction alike
+proc kit_apply_rc {} {
+    source $::kit_rc
+    foreach {layer ohms} [kit_cut_resistance] {
+        set_layer_rc -via $layer -resistance [expr {$ohms / 1000.0}]
+        [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+    }
+}

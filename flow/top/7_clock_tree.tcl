@@ -4,6 +4,42 @@ source flow/common/clock_nets.tcl
 top_open_modes
 estimate_parasitics -placement
 
+# the port registers of each band hang from one buffer at the band's centre, so that
+# they share their whole path from the root and the tree below the buffer spans one band
+# alone. clocked from branches of different depth, the south band's registers lay
+# 0.2 ns apart at the slow corner, which set both the port-register spread and the
+# worst hold paths (scan shifts between them)
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk] getNet]
+set band_master [[ord::get_db] findMaster $band_clock_buffer]
+foreach name {north_ports south_ports} {
+    set group [$block findGroup $name]
+    set flops [lmap inst [$group getInsts] {
+        if {![[$inst getMaster] isSequential]} continue
+        set inst
+    }]
+    set xs [lmap flop $flops {lindex [$flop getLocation] 0}]
+    set ys [lmap flop $flops {lindex [$flop getLocation] 1}]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+
+    set buffer [odb::dbInst_create $block $band_master ${name}_clock]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    $group addInst $buffer
+    set net [odb::dbNet_create $block ${name}_clk]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $clock_net
+    [$buffer findITerm X] connect $net
+    foreach flop $flops {
+        set pin [$flop findITerm CLK]
+        $pin disconnect
+        $pin connect $net
+    }
+    puts "band $name: [llength $flops] registers behind [$buffer getName]"
+}
+detailed_placement
+
 # one tree from the clk pin in the middle of the north edge to the port registers, the
 # decoders and the four partitions' clk pins. the partitions' timing views carry their
 # insertion delay, which the tree balances against the registers of the top. leaf

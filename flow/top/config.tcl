@@ -44,6 +44,7 @@ set scan_first_port 16
 set clock_layers Metal4-Metal5
 set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set clock_root_buffer sg13g2_buf_16
+set band_clock_buffer sg13g2_buf_16
 set clock_cluster_size 8
 set clock_cluster_diameter 60.0
 set clock_max_skew 0.08

@@ -1,23 +1,21 @@
 source flow/top/views.tcl
 
-# the layout and its netlist, and for each corner the parasitics of the routed wires
-# and the timing of both modes on them
+# the layout and its netlist (CORNER layout), or the timing of both modes at one corner
+# on that corner's parasitics, which the make rule extracts and scales in between
 set ::clock_tree_built 1
 set corner $::env(CORNER)
 set folder $::env(STAGE_DIR)
-top_open_modes [list $corner]
 
-if {$corner eq "slow"} {
+if {$corner eq "layout"} {
+    read_db $::env(STAGE_IN)
     write_db $folder/$design.odb
     write_def $folder/$design.def
     write_verilog $folder/$design.v
+    exit
 }
 
-# the extraction rules hold one model, so every corner gets the same nominal
-# parasitics, and the corner's own timing comes from its libraries alone
-extract_parasitics -ext_model_file $kit_rcx_rules
+top_open_modes [list $corner]
 lassign [dict get $kit_corners $corner] cells
-write_spef $folder/${design}_$cells.spef
 read_spef $folder/${design}_$cells.spef
 
 foreach mode {func shift} {

@@ -46,19 +46,26 @@ $(eval $(call top_stage,8_global_route,$(TOP)/7_clock_tree/7_clock_tree.odb,,$(c
 $(eval $(call top_stage,9_detail_route,$(TOP)/8_global_route/8_global_route.odb))
 $(eval $(call top_stage,10_fill,$(TOP)/9_detail_route/9_detail_route.odb))
 
-# final layout, netlist, and the parasitics and timing of each corner, each corner in a
-# session of its own
+# final layout and netlist, the parasitics of each corner, extracted from the DEF by
+# OpenROAD's extractor (tools/README.rst gives the reason) and scaled as the sign-off
+# scales them, and the timing of each corner in a session of its own
 TOP_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 TOP_FINAL := $(TOP)/final/epe_top.odb $(TOP)/final/epe_top.def $(TOP)/final/epe_top.v \
     $(foreach corner,$(TOP_CORNERS),$(TOP)/final/epe_top_$(corner).spef)
 
-$(TOP)/final/key: flow/top/final.tcl $(TOP_SETTINGS) $(TOP_PARTITION_VIEWS)/epe_channel_typ_1p20V_25C.lib \
-    $(TOP)/10_fill/10_fill.odb FORCE
+$(TOP)/final/key: flow/top/final.tcl scripts/extract_spef.tcl scripts/scale_spef.py $(TOP_SETTINGS) \
+    $(TOP_PARTITION_VIEWS)/epe_channel_typ_1p20V_25C.lib $(TOP)/10_fill/10_fill.odb FORCE
 	$(call write_key)
 
 $(TOP_FINAL) &: $(TOP)/final/key
+	$(TOP_ENV) STAGE_DIR=$(@D) STAGE_IN=$(TOP)/10_fill/10_fill.odb CORNER=layout \
+	    $(call layout,flow/top/final.tcl,$(@D)/final_layout.log)
+	DEF=$(@D)/epe_top.def EXTRA_LEFS=$(TOP_PARTITION_VIEWS)/epe_channel.lef SPEF=$(@D)/epe_top.spef \
+	    $(OPENROAD) -no_init -exit scripts/extract_spef.tcl > $(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; exit 1; }
+	$(foreach corner,$(TOP_CORNERS),python3 scripts/scale_spef.py $(call spef_scale,$(corner)) \
+	    $(@D)/epe_top.spef $(@D)/epe_top_$(corner).spef;)
 	for corner in slow typ fast; do \
-	    $(TOP_ENV) STAGE_DIR=$(@D) STAGE_IN=$(TOP)/10_fill/10_fill.odb CORNER=$$corner \
+	    $(TOP_ENV) STAGE_DIR=$(@D) STAGE_IN=$(@D)/epe_top.odb CORNER=$$corner \
 	        $(call layout,flow/top/final.tcl,$(@D)/final_$$corner.log); \
 	done
 	cat $(TOP)/final/*_slack.rpt
