@@ -2,6 +2,7 @@
 # on each, and the own checks that it does not make
 
 SIGNOFF_STEPS := channel-signoff top-final top-signoff top-signoff-scripts eol-report \
+    top-antenna-strict abstract-antenna abstract-antenna-bad \
     scan-shift-channel scan-shift-top xprop-rtl xprop-netlist
 
 .PHONY: top-signoff
@@ -25,4 +26,49 @@ signoff:
 # the end-of-life timing of both levels as the sign-off read it
 .PHONY: eol-report
 eol-report:
-	python3 scripts/eol_report.py build/signoff/epe_channel build/signoff/epe_top | tee build/signoff/eol_report.txt
+	python3 scripts/eol_report.py build/signoff/epe_channel build/signoff/epe_top --flat $(TOP_CHECKS) \
+	    | tee build/signoff/eol_report.txt
+
+# the kit's density rules on the top's merged layout, which the sign-off's configuration
+# leaves out: a copy of it with them on, run on a snapshot of the layout that a rebuild
+# does not change under the run
+DRC_DENSITY := build/drc_density
+
+.PHONY: top-drc-density
+top-drc-density: top-final
+	rm -rf $(DRC_DENSITY) && mkdir -p $(DRC_DENSITY)/top $(DRC_DENSITY)/channel
+	cp $(TOP)/final/epe_top.gds $(TOP)/final/epe_top.def $(DRC_DENSITY)/top/
+	cp build/epe_channel/final/epe_channel.gds $(DRC_DENSITY)/channel/
+	sed -e 's|^extra_rules = true|&\ndensity = true|' \
+	    -e 's|build/epe_top/final/|$(DRC_DENSITY)/top/|' \
+	    -e 's|build/epe_channel/final/epe_channel.gds|$(DRC_DENSITY)/channel/epe_channel.gds|' \
+	    signoff/epe_top.toml > $(DRC_DENSITY)/epe_top.toml
+	grep -q '^density = true' $(DRC_DENSITY)/epe_top.toml
+	signoff run -j $(TOP_THREADS) $(DRC_DENSITY)/epe_top.toml --only drc --out $(DRC_DENSITY)/out
+
+# the kit's antenna deck on the top's merged layout, read strictly: a diode protects a
+# gate only from the metal level at which it joins the net, so that a driver joined only
+# on a higher metal (as across the partition's edge) protects nothing below. the deck is
+# read from the kit and changed into build/ at run time. it marks every net from half the
+# limit of 200, so that the worst ratios are seen; up to 220 may stand
+ANTENNA_STRICT := build/antenna_strict
+ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANTENNA_THREADS ?= 4
+ANTENNA_LIMIT ?= 220
+ANTENNA_MARKED_FROM ?= 100
+
+.PHONY: top-antenna-strict
+top-antenna-strict: $(TOP)/final/epe_top.gds
+	rm -rf $(ANTENNA_STRICT) && mkdir -p $(ANTENNA_STRICT)
+	cp $(TOP)/final/epe_top.gds $(ANTENNA_STRICT)/
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/' -e 's/{ var =>/{ "d" => diode, var =>/' \
+	    -e 's/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	    -e "s|^ *script_dir = .*|script_dir = '$(ANTENNA_DECKS)'|" \
+	    -e "s|^ant_b_ratio = .*|ant_b_ratio = $(ANTENNA_MARKED_FROM)|" \
+	    $(ANTENNA_DECKS)/antenna.drc > $(ANTENNA_STRICT)/strict.drc
+	test $$(diff $(ANTENNA_DECKS)/antenna.drc $(ANTENNA_STRICT)/strict.drc | grep -c '^>') -eq 5
+	klayout -b -r $(ANTENNA_STRICT)/strict.drc -rd input=$(abspath $(ANTENNA_STRICT))/epe_top.gds -rd topcell=epe_top \
+	    -rd report=$(abspath $(ANTENNA_STRICT))/antenna.lyrdb -rd threads=$(ANTENNA_THREADS) \
+	    > $(ANTENNA_STRICT)/antenna.log 2>&1 || { tail -20 $(ANTENNA_STRICT)/antenna.log; exit 1; }
+	python3 scripts/antenna_report.py $(ANTENNA_STRICT)/antenna.lyrdb $(ANTENNA_MARKED_FROM) $(ANTENNA_LIMIT) 10 \
+	    | tee $(ANTENNA_STRICT)/antenna.rpt

@@ -5,9 +5,15 @@ import os
 import re
 import sys
 
-levels = sys.argv[1:]
-if not levels:
-    sys.exit("usage: eol_report.py SIGNOFF_FOLDER...")
+arguments = sys.argv[1:]
+flat = None
+if "--flat" in arguments:
+    at = arguments.index("--flat")
+    flat = arguments[at + 1] if at + 1 < len(arguments) else None
+    del arguments[at:at + 2]
+levels = arguments
+if not levels or flat is None:
+    sys.exit("usage: eol_report.py SIGNOFF_FOLDER... --flat FLAT_TIMING_FOLDER")
 
 modes = ["func", "shift"]
 corners = ["slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C"]
@@ -47,6 +53,31 @@ for folder in levels:
                 failures.append("%s %s %s: setup missed" % (level, mode, corner))
             if corner.startswith("fast") and values[6] < 0:
                 failures.append("%s %s %s: hold missed" % (level, mode, corner))
+
+# flat timing of both levels together: setup at the slow corner and hold at the fast one,
+# register to register and from scan_en, under the same derates
+print()
+print("flat         mode   corner           check  paths                  slack (ns)")
+for corner, check in (("slow_1p08V_125C", "max"), ("fast_1p32V_m40C", "min")):
+    path = os.path.join(flat, "flat_%s.rpt" % corner)
+    try:
+        text = open(path).read()
+    except OSError as error:
+        failures.append("flat %s: %s" % (corner, error))
+        continue
+    short = corner.split("_")[0]
+    for mode in modes:
+        for paths in ("register to register", "from scan_en"):
+            if mode == "func" and paths == "from scan_en":
+                continue
+            found = re.search(r"^%s_%s %s slack (-?\d+\.\d+) ns, %s$" % (mode, short, check, paths), text, re.M)
+            if not found:
+                failures.append("flat %s %s: no %s slack %s" % (mode, corner, check, paths))
+                continue
+            slack = float(found.group(1))
+            print("%-12s %-6s %-16s %-6s %-22s %10.3f" % ("both", mode, corner, "setup" if check == "max" else "hold", paths, slack))
+            if slack < 0:
+                failures.append("flat %s %s: %s missed %s" % (mode, corner, check, paths))
 
 for failure in failures:
     print("FAIL: " + failure)

@@ -6,10 +6,10 @@ synth = "build/epe_top/1_synth/epe_top.v"
 def = "build/epe_top/final/epe_top.def"
 gds = "build/epe_top/final/epe_top.gds"
 
-# the merged die of 4.5 mm2 holds over 10,000 top cells, so the kit's extra rules are
-# left to the release run, as the sign-off does there
+# the kit's extra rules run on every sign-off of the merged die, in about eight minutes.
+# a release leaves them out above 10,000 cells
 [decks]
-extra_rules = false
+extra_rules = true
 
 [[mode]]
 name = "func"

@@ -81,3 +81,36 @@ xprop-netlist:
 	@$(call need_netlist,SCAN_TOP_NETLIST)
 	@$(call need_netlist,SCAN_CHANNEL_NETLIST)
 	$(call xprop_runs,$(TESTS_OUT)/xprop_netlist,$(SCAN_CHANNEL_NETLIST) $(SCAN_TOP_NETLIST))
+
+# antenna areas of the partition's abstract against its own layout
+ABSTRACT_DB ?= $(CHANNEL)/final/epe_channel.odb
+ABSTRACT_LEF ?= $(CHANNEL)/abstract/epe_channel.lef
+
+# $(call antenna_check,LEF,FOLDER)
+antenna_check = CHECK_DB=$(ABSTRACT_DB) CHECK_LEF=$(1) REPORT=$(2)/antenna.rpt \
+    $(call layout,scripts/check_abstract_antenna.tcl,$(2)/antenna.log)
+
+.PHONY: abstract-antenna abstract-antenna-bad
+
+abstract-antenna:
+	@for file in $(ABSTRACT_DB) $(ABSTRACT_LEF); do test -f $$file || { echo "no file $$file"; exit 1; }; done
+	mkdir -p $(TESTS_OUT)/abstract_antenna
+	$(call antenna_check,$(ABSTRACT_LEF),$(TESTS_OUT)/abstract_antenna)
+	tail -n 1 $(TESTS_OUT)/abstract_antenna/antenna.rpt
+
+# scan_en's gate area halved and the section of tw_data[16] left out. the check must fail
+# on these two pins and on nothing else. it runs in a subshell because the layout macro
+# exits on a failure
+abstract-antenna-bad:
+	@for file in $(ABSTRACT_DB) $(ABSTRACT_LEF); do test -f $$file || { echo "no file $$file"; exit 1; }; done
+	mkdir -p $(TESTS_OUT)/abstract_antenna_bad
+	python3 tests/cases/abstract_antenna_bad.py --lef $(ABSTRACT_LEF) --halve scan_en --remove 'tw_data[16]' \
+	    --out $(TESTS_OUT)/abstract_antenna_bad/epe_channel.lef
+	status=0; \
+	( $(call antenna_check,$(TESTS_OUT)/abstract_antenna_bad/epe_channel.lef,$(TESTS_OUT)/abstract_antenna_bad) ) \
+	    || status=$$?; \
+	test $$status -ne 0 || { echo "abstract-antenna-bad: the check passed the corrupted LEF"; exit 1; }; \
+	report=$(TESTS_OUT)/abstract_antenna_bad/antenna.rpt; \
+	grep -E '^scan_en +INPUT .* FAIL gate area [0-9.]+ um2 against [0-9.]+ um2 in the layout$$' $$report; \
+	grep -E '^tw_data\[16\] +INPUT .* FAIL missing from the LEF$$' $$report; \
+	tail -n 1 $$report | grep -E '^FAIL: [0-9]+ pins, [0-9]+ compared, 2 failed, 1 missing from the LEF, 0 missing from the layout, 0 unparsed lines$$'
