@@ -125,6 +125,40 @@ foreach inst [logic_cone $control_flops] {
     }
 }
 set control [lsort -unique $control]
+
+# the buffers of ports that lead only to or from partition pins (the partitions' scan
+# chains) join the band at their pins too. placed freely, they sat beside the partition
+# pins, 800 um from their ports, and the timing view gave those ports a lumped wire
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    set buffers [lmap iterm [$net getITerms] {
+        if {![string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} continue
+        $iterm getInst
+    }]
+    if {[llength $buffers] != 1 || [llength [$net getITerms]] != 1} continue
+    set buffer [lindex $buffers 0]
+    set far [expr {[$bterm getIoType] eq "INPUT" ? "X" : "A"}]
+    set far_net [[$buffer findITerm $far] getNet]
+    set others [lmap iterm [$far_net getITerms] {
+        if {[$iterm getInst] eq $buffer} continue
+        set iterm
+    }]
+    if {![llength $others]} continue
+    set partition_only 1
+    foreach iterm $others {
+        if {![[[$iterm getInst] getMaster] isBlock]} {
+            set partition_only 0
+        }
+    }
+    if {!$partition_only} continue
+    if {[$bterm getIoType] eq "INPUT"} {
+        lappend north $buffer
+    } else {
+        lappend south $buffer
+    }
+}
+
 lassign [make_band north_ports $north $spine_y1 down $band_density] north_y0
 make_band south_ports $south $spine_y0 up $band_density
 make_band control $control $north_y0 down $control_density
