@@ -20,6 +20,7 @@ include flow/channel/channel.mk
 include ci.mk
 include tests/tests.mk
 include signoff.mk
+include handoff.mk
 
 # the top's netlist, where the top's own flow does not make it
 ifndef TOP_NETLIST
