@@ -50,6 +50,20 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -max_skew $clock_max_skew -apply_ndr none
 report_cts
 
+# the root buffer moves under the clk pin, into the north band, so that the port net is
+# little more than pin access. left 350 um to the south, the net's end at the die edge was routed 30 um along
+# Metal5 as taper at single width (run t14). the move adds only to the path that every
+# register shares
+set root [lindex [lmap iterm [$clock_net getITerms] {$iterm getInst}] 0]
+if {[llength [$clock_net getITerms]] != 1} {
+    error "the clk port net drives [llength [$clock_net getITerms]] pins, not the root buffer alone"
+}
+lassign [[$block findBTerm clk] getFirstPinLocation] found pin_x pin_y
+set root_box [[$root getMaster] getWidth]
+$root setLocation [expr {$pin_x - $root_box / 2}] [expr {$pin_y - 4 * [[$root getMaster] getHeight]}]
+[$block findGroup north_ports] addInst $root
+puts "root buffer [$root getName] under the clk pin"
+
 # trunk nets, from the root to the last buffer before the leaves, get the rule of double
 # width and spacing
 set trunk 0
