@@ -163,3 +163,68 @@ Second round
      - The ``mk_*`` input registers and the bus registers have no reset. A
        word sampled with ``rst_n`` high is accepted.
      - Bench run ``test=reset,seed=8``.
+
+Closure
+-------
+
+Cases found while closing the signed-off layouts, worked through the
+constraints, the clock tree and the hand-off in the same way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 26 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - Both modes held ``scan_en`` by case analysis, so its tree was timed
+       nowhere. Timed in mode ``shift``, the partition of c08 missed hold by
+       8 ps from ``scan_en`` to a flop's enable, because repair had removed
+       the port buffer and hung the flop on the port net.
+     - high
+     - Mode ``shift`` times ``scan_en`` as an input with a quarter of the
+       period. The port buffer is kept from repair, and both levels' timing
+       views carry the arcs of ``scan_en``.
+     - Sign-off of mode ``shift`` at both levels and flat timing from
+       ``scan_en`` (runs c10 and t12).
+   * - C2
+     - The top's tree reached the south band through branches of six and
+       seven levels, so its registers arrived 0.2 ns apart: port registers
+       0.137 ns from their mean against 0.143 ns, and hold +0.041 ns on scan
+       shifts between them.
+     - medium
+     - Each port band hangs from one buffer at its centre, below which the
+       tree spans that band alone.
+     - Top sign-off clocks and slack (runs t11 and t12).
+   * - C3
+     - The platform's RC script set the via resistance to a tenth of the
+       technology LEF's, for estimates and extraction, and the flow's own
+       extraction differed from the sign-off's on the wide trunk nets. The
+       partition's views and the flow's hold repair saw a faster clock tree
+       than the sign-off did.
+     - medium
+     - The LEF's cut resistance is restored after the RC script, and the
+       final parasitics are extracted as the sign-off extracts them.
+     - Hand-off parasitics against the sign-off's (``make handoff-check``,
+       run h01) and the before-and-after figures of run t12.
+   * - C4
+     - Nets from the top into a partition pin, or from a partition output
+       into a top gate, could break the antenna rule in the merged GDS while
+       each level's own check passed, because the kit's deck counts a
+       diffusion joined only on a higher metal as protection.
+     - medium
+     - The partition's abstract states the gate and diffusion areas of its
+       pins, checked against its layout, and the top's repair judges nets
+       across the edge with them. The merged GDS is read with a strict copy
+       of the deck.
+     - ``make abstract-antenna`` and ``make top-antenna-strict`` (run
+       t13).
+   * - C5
+     - The kit's extra DRC rules never ran at the top.
+     - low
+     - The top's sign-off runs them on every run.
+     - Top sign-off drc (runs t12 and t13).
+

@@ -65,7 +65,9 @@ Ports
    * - ``scan_en``
      - 1
      - in
-     - Scan shift enable. Held low in functional mode.
+     - Scan shift enable. Held low in functional mode. In scan mode it is
+       timed like every other input, a quarter of the 40 ns period from the
+       mean clock arrival, and may change between any two clocks.
    * - ``scan_in``
      - 20
      - in

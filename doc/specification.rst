@@ -30,7 +30,8 @@ Names
    * - reset
      - ``rst_n``, active low, synchronous to ``clk``
    * - modes
-     - ``func`` (``scan_en`` held at 0), ``shift`` (``scan_en`` held at 1)
+     - ``func`` (``scan_en`` held at 0), ``shift`` (``scan_en`` timed as an
+       input, high while the chains shift and low for a capture clock)
    * - corners
      - ``slow_1p08V_125C``, ``typ_1p20V_25C``, ``fast_1p32V_m40C``. The SRAMs
        have no -40 C view and are timed at the fast corner by their
@@ -215,7 +216,11 @@ Clock, scan and power
 The clock enters at the middle of the spine's north edge. Trunk nets, from the
 root to the last buffer before the leaves, run on Metal4 and Metal5 at double
 width and spacing at both levels. Each partition's tree is balanced by the top
-against the latency that its timing views give. Clock nets have at most 0.4 ns
+against the latency that its timing views give. At the top, the registers of
+the north and of the south port band each hang from one buffer at the band's
+centre, and the tree below that buffer spans its band alone, so the registers
+of a band share their whole clock path down to it. The top's root buffer sits
+in the north band under the ``clk`` pin. Clock nets have at most 0.4 ns
 of transition and data nets 0.8 ns, at every corner.
 
 Every flop is a scan flop. Clock gates (``sg13g2_slgcp_1`` behind

@@ -104,6 +104,26 @@ in brackets.
      - 0
      - 400,249 (50.0%)
      - c08_scan_out_gating
+   * - c09
+     - channel RTL, 7,423 cells, ``scan_en`` timed in mode shift
+     - partition sign-off, all passed but the record
+     - +0.654
+     - 0
+     - +0.122
+     - 0
+     - 0
+     - not kept
+     - c10_scan_enable
+   * - c10
+     - as c09, LEF via resistance, final parasitics as the sign-off's
+     - partition sign-off, PASS
+     - +0.670
+     - 0
+     - +0.115
+     - 0
+     - 0
+     - 401,461 (50.1%)
+     - c10_scan_enable
    * - t01
      - top, trial netlist, stand-in views
      - top placement
@@ -204,6 +224,56 @@ in brackets.
      - 0
      - 232,782 (22.3%)
      - c08_scan_out_gating
+   * - t11
+     - top RTL, c09 views, port bands on one branch each
+     - top timing and clocks of the sign-off, passed
+     - +2.314
+     - 0
+     - +0.103
+     - 0
+     - 0
+     - not kept
+     - t12_band_clocks
+   * - t12
+     - as t11, c10 views, LEF via resistance
+     - top sign-off, all passed but levels and record
+     - +2.325
+     - 0
+     - +0.133
+     - 0
+     - 0
+     - 233,629 (22.4%)
+     - t12_band_clocks
+   * - t13
+     - as t12, diodes from the top's repair
+     - top sign-off, all passed but levels and record
+     - +2.325
+     - 0
+     - +0.133
+     - 0
+     - 0
+     - 228,518 (21.9%)
+     - t14_top_checks
+   * - t14
+     - as t13, scan-port buffers in the bands
+     - top sign-off, PASS
+     - +2.225
+     - 0
+     - +0.137
+     - 0
+     - 0
+     - 229,115 (21.9%)
+     - t14_top_checks
+   * - t15
+     - as t14, root clock buffer under the clk pin (release 1.0)
+     - top sign-off and release, PASS
+     - +2.220
+     - 0
+     - +0.136
+     - 0
+     - 0
+     - 230,075 (22.0%)
+     - r03_release
 
 From c06 on, the partition is routed. Its WNS and hold are the sign-off's on
 the extracted layout with propagated clocks, the overflow is that of the
@@ -242,3 +312,15 @@ Records of other kinds:
      - end-of-life timing of every mode and corner, and the clock trunk reports
    * - r02_clean_signoff
      - ``make signoff`` from a clean checkout, both levels SIGNOFF PASS
+   * - c10_scan_enable
+     - ``scan_en`` timed in mode shift, worst paths before and after
+   * - t12_band_clocks
+     - cause and fix of the top's thin hold and port-register margins
+   * - t14_top_checks
+     - the kit's extra DRC rules, the strict antenna reading and the density
+       rules at the top; diodes from the top's repair
+   * - h01_handoff
+     - the hand-off views of both levels, checked against the layout
+   * - r03_release
+     - release 1.0: ``make signoff`` and ``make handoff`` from a clean
+       checkout, and the release runs of both levels

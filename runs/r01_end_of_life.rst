@@ -1,5 +1,5 @@
 r01: end-of-life timing and clock trunks
-=======================================
+========================================
 
 This record holds the two results that the hand-off names: end-of-life
 timing, and the layers and widths of every clock trunk net. Both come from
