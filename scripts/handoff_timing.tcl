@@ -1,4 +1,5 @@
 source flow/common/stage.tcl
+source scripts/check_annotation.tcl
 
 set corner $::env(CORNER)
 set report $::env(REPORT)
@@ -13,33 +14,7 @@ link_design $::env(DESIGN)
 # drive nothing
 if {[info exists ::env(SPEF)]} {
     read_spef $::env(SPEF)
-    with_output_to_variable annotation {
-        report_parasitic_annotation -report_unannotated
-    }
-    if {![regexp {Found (\d+) unannotated drivers} $annotation -> bare]
-        || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partly]} {
-        error "no count of unannotated drivers in the annotation report"
-    }
-    set missing {}
-    foreach line [split $annotation \n] {
-        set name [string trim $line]
-        if {$name eq "" || [string match Found* $name]} continue
-        set driver [get_pins -quiet $name]
-        if {![llength $driver]} {
-            set driver [get_ports -quiet $name]
-        }
-        if {![llength $driver]} {
-            error "unknown driver $name in the annotation report"
-        }
-        set net [get_nets -quiet -of_objects $driver]
-        if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
-            lappend missing $name
-        }
-    }
-    puts "parasitics: [expr {$bare + $partly}] drivers without, [llength $missing] of them with loads"
-    if {[llength $missing]} {
-        error "drivers with loads but without parasitics: [lrange $missing 0 9]"
-    }
+    puts "parasitics: [check_annotation] drivers without, none of them with loads"
 }
 
 # the constraints as the timer wrote them, with the warnings that the layout stages

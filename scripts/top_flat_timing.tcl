@@ -1,4 +1,5 @@
 source flow/common/kit.tcl
+source scripts/check_annotation.tcl
 
 set corner $::env(CORNER)
 set report $::env(REPORT)
@@ -31,36 +32,8 @@ foreach inst $partitions {
     read_spef -path [get_full_name $inst] $::env(PARTITION_SPEF)
 }
 
-# every driver of both levels with a load must have its wires; the SRAMs' unused
-# outputs drive nothing
-with_output_to_variable annotation {
-    report_parasitic_annotation -report_unannotated
-}
-if {![regexp {Found (\d+) unannotated drivers} $annotation -> count]
-    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partly]} {
-    error "no count of unannotated drivers in the annotation report"
-}
-incr count $partly
-set missing {}
-foreach line [split $annotation \n] {
-    set name [string trim $line]
-    if {$name eq "" || [string match Found* $name]} continue
-    set driver [get_pins -quiet $name]
-    if {![llength $driver]} {
-        set driver [get_ports -quiet $name]
-    }
-    if {![llength $driver]} {
-        error "unknown driver $name in the annotation report"
-    }
-    set net [get_nets -quiet -of_objects $driver]
-    if {[llength $net] && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]]} {
-        lappend missing $name
-    }
-}
-puts "flat timing: $count drivers without parasitics, [llength $missing] of them with loads"
-if {[llength $missing]} {
-    error "drivers with loads but without parasitics: [lrange $missing 0 9]"
-}
+# every driver of both levels with a load must have its wires
+puts "flat timing: [check_annotation] drivers without parasitics, none of them with loads"
 
 # the top's constraints for the whole die, with the clock propagated through both levels
 set ::clock_tree_built 1
