@@ -91,7 +91,10 @@ step each runs are listed in `tools/README.rst`.
 
 ## Status
 
-Released as 1.0 at commit f7ba7cf (run r03).
+Released as 1.0 at commit f7ba7cf (run r03). The commits after it add the
+run records and documents, and move one check that flat timing and the
+hand-off timing shared into a file of its own; both were run again on the
+release build and passed with the same figures.
 
 Closed: the specification and interface, the RTL of both levels (frozen),
 the reference model and testbench with coverage and mutants in CI, the
@@ -102,9 +105,15 @@ sign-off command with the kit's extra DRC rules, the own checks of
 
 Open and not run:
 
-- The kit's density rules fail on both levels, since neither holds metal or
-  active fill; the chip's fill step must add it (run t14). They are not part
-  of the sign-off's configuration.
+- The kit's density rules fail on the merged top (Metal1 to Metal5 at 9 to
+  22% against 35%, Activ at 31% against 35%), since neither level holds
+  metal or active fill; the chip's fill step must add it (run t14). They are
+  not part of the sign-off's configuration.
+- The sign-off's release runs leave out the kit's extra DRC rules above
+  10,000 placed cells; they passed at both levels in `make signoff` of the
+  released commit.
+- The flow platform's own LVS target was not run; the sign-off's LVS ran at
+  both levels.
 - Static drop is fed at every TopMetal2 strap, not at real bumps or pads.
 - The partition's synthesized size is about half the plan's estimate of
   14,000 cells although TAPS is at its maximum of 8; nothing was added or
