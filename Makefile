@@ -19,6 +19,7 @@ endef
 include flow/channel/channel.mk
 include ci.mk
 include tests/tests.mk
+include tests/trunk_check.mk
 include signoff.mk
 include handoff.mk
 

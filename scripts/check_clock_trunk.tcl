@@ -106,6 +106,7 @@ set rule_spacing [tcl::mathfunc::max {*}[lmap layer_name $trunk_layers {
 
 puts $report [format "\n%-28s %-12s %9s %9s %9s %9s %9s %7s  %s" net rule Metal4 Metal5 double taper other gap result]
 set nets [trunk_nets clk]
+set mixed [mixed_trunk_nets clk]
 set worst_other 0.0
 set worst_taper 0.0
 set worst_gap [expr {10.0 * $rule_spacing}]
@@ -161,6 +162,9 @@ foreach name $nets {
     }
     if {$longest_taper > $taper_max} {
         lappend problems [format "%.1f um in one piece narrower than the rule" $longest_taper]
+    }
+    if {[dict exists $mixed $name]} {
+        lappend problems "reaches clock pins [join [dict get $mixed $name] { }]"
     }
     set result [expr {[llength $problems] ? "FAIL [join $problems {, }]" : "pass"}]
     if {[llength $problems]} {

@@ -16,6 +16,7 @@ set pin_access_length [expr {$row_height / double($dbu)}]
 set channel [open $::env(REPORT) w]
 puts $channel [format "%-28s %-12s %-10s %8s %10s" net rule layer "width um" "length um"]
 set nets [trunk_nets clk]
+set mixed [mixed_trunk_nets clk]
 set failed {}
 set wire_total 0.0
 set access_total 0.0
@@ -25,6 +26,9 @@ foreach name $nets {
     set rule_name [expr {$rule eq "NULL" ? "none" : [$rule getName]}]
     if {$rule eq "NULL"} {
         lappend failed "$name has no non-default rule"
+    }
+    if {[dict exists $mixed $name]} {
+        lappend failed "$name reaches clock pins [join [dict get $mixed $name] { }]"
     }
     set wire [$net getWire]
     if {$wire eq "NULL"} {

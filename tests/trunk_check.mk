@@ -1,0 +1,43 @@
+TESTS_OUT ?= build/tests
+TRUNK_CHECK_BAD = $(TESTS_OUT)/trunk_check_bad
+TRUNK_CHANNEL_DB ?= $(CHANNEL)/final/epe_channel.odb
+TRUNK_TOP_DB ?= $(TOP)/final/epe_top.odb
+
+# $(call trunk_bad_db,RELEASED DB,MASTER,PIN,NAME): the first cell of MASTER in name order
+# has its PIN moved onto the root net, and the copy is written as NAME.odb
+trunk_bad_db = SOURCE_DB=$(1) MOVE_MASTER='$(2)' MOVE_PIN=$(3) BAD_DB=$(TRUNK_CHECK_BAD)/$(4).odb \
+    MOVED=$(TRUNK_CHECK_BAD)/$(4)_moved.txt \
+    $(call layout,tests/cases/trunk_check_bad.tcl,$(TRUNK_CHECK_BAD)/$(4)_bad.log)
+
+.PHONY: test-trunk-check
+
+# an SRAM clock in the partition and a partition's clk pin at the top. each check must
+# fail on that net and pin alone. the checks run in subshells because the layout macro
+# exits on a failure, and the reports are removed first so that a stale one never passes
+test-trunk-check:
+	@for file in $(TRUNK_CHANNEL_DB) $(TRUNK_TOP_DB); do test -f $$file || { echo "no file $$file"; exit 1; }; done
+	mkdir -p $(TRUNK_CHECK_BAD)
+	rm -f $(TRUNK_CHECK_BAD)/*.odb $(TRUNK_CHECK_BAD)/*.txt $(TRUNK_CHECK_BAD)/*.rpt $(TRUNK_CHECK_BAD)/*.log
+	$(call trunk_bad_db,$(TRUNK_CHANNEL_DB),RM_IHPSG13_1P_*,A_CLK,epe_channel)
+	$(call trunk_bad_db,$(TRUNK_TOP_DB),epe_channel,clk,epe_top)
+
+	status=0; \
+	( CHECK_DB=$(TRUNK_CHECK_BAD)/epe_channel.odb REPORT=$(TRUNK_CHECK_BAD)/clock_trunk.rpt \
+	    $(call layout,scripts/check_clock_trunk.tcl,$(TRUNK_CHECK_BAD)/clock_trunk.log) ) || status=$$?; \
+	test $$status -ne 0 || { echo "test-trunk-check: the partition check passed a clock pin on the trunk"; exit 1; }; \
+	read pin net < $(TRUNK_CHECK_BAD)/epe_channel_moved.txt; \
+	awk -v net=$$net -v pin=$$pin '$$1 == net && ($$(NF - 4) " " $$(NF - 3) " " $$(NF - 2) " " $$(NF - 1)) == "FAIL reaches clock pins" \
+	    && $$NF == pin {print; found = 1} END {exit !found}' $(TRUNK_CHECK_BAD)/clock_trunk.rpt \
+	    || { echo "test-trunk-check: no partition failure for $$pin on $$net alone"; exit 1; }; \
+	tail -n 1 $(TRUNK_CHECK_BAD)/clock_trunk.rpt | grep -E '^clock trunk: [0-9]+ nets, 1 failures; ' \
+	    || { echo "test-trunk-check: the partition summary shows other than one failure"; exit 1; }
+
+	status=0; \
+	( DB=$(TRUNK_CHECK_BAD)/epe_top.odb REPORT=$(TRUNK_CHECK_BAD)/trunk.rpt \
+	    $(call layout,scripts/top_trunk_report.tcl,$(TRUNK_CHECK_BAD)/trunk.log) ) || status=$$?; \
+	test $$status -ne 0 || { echo "test-trunk-check: the top check passed a clock pin on the trunk"; exit 1; }; \
+	read pin net < $(TRUNK_CHECK_BAD)/epe_top_moved.txt; \
+	grep -Fx -- "FAIL: $$net reaches clock pins $$pin" $(TRUNK_CHECK_BAD)/trunk.rpt \
+	    || { echo "test-trunk-check: no top fault for $$pin on $$net"; exit 1; }; \
+	grep -E '^trunk nets: [0-9]+, .*, 1 faults$$' $(TRUNK_CHECK_BAD)/trunk.rpt \
+	    || { echo "test-trunk-check: the top summary shows other than one fault"; exit 1; }
