@@ -5,6 +5,15 @@ SHELL := /bin/bash
 .DEFAULT_GOAL := ci-channel
 
 include tools/tools.mk
+
+# the grade that a call builds: release 1.0 (140 MHz) by default, the 160 MHz grade with
+# GRADE=g160, each in folders and with constraints and sign-off configurations of its own
+GRADE ?=
+export GRADE
+BUILD := build$(if $(GRADE),/$(GRADE))
+GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
+CHANNEL_SDC_FUNC := constraints/epe_channel$(GRADE_SUFFIX).func.sdc
+TOP_SDC_FUNC := constraints/epe_top$(GRADE_SUFFIX).func.sdc
 -include flow/top/top.mk
 
 # a key holds the hashes of what a step reads, and is rewritten only when they change,
@@ -40,9 +49,9 @@ endif
 .PHONY: early
 early: $(CHANNEL)/8_scan_chains/8_scan_chains.def $(TOP_NETLIST)
 	status=0; \
-	signoff run -j $(THREADS) signoff/epe_channel.toml --early $(CHANNEL)/8_scan_chains/8_scan_chains.def \
-	    --out build/epe_channel/early || status=1; \
-	signoff run -j $(THREADS) signoff/epe_top.toml --early $(TOP_NETLIST) --out build/epe_top/early || status=1; \
+	signoff run -j $(THREADS) signoff/epe_channel$(GRADE_SUFFIX).toml --early $(CHANNEL)/8_scan_chains/8_scan_chains.def \
+	    --out $(CHANNEL)/early || status=1; \
+	signoff run -j $(THREADS) signoff/epe_top$(GRADE_SUFFIX).toml --early $(TOP_NETLIST) --out $(TOP)/early || status=1; \
 	exit $$status
 
 .PHONY: tool-versions

@@ -1,4 +1,4 @@
-HANDOFF_DIR ?= build/handoff
+HANDOFF_DIR ?= $(BUILD)/handoff
 HANDOFF_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 
 # the top's hand-off netlist and parasitics, as its final stage wrote them
@@ -51,14 +51,17 @@ $(HANDOFF_DIR)/MANIFEST.txt: $(HANDOFF_DIR).key
 
 .PHONY: handoff
 handoff: $(HANDOFF_DIR)/MANIFEST.txt
+ifeq ($(GRADE),)
+	$(foreach grade,$(GRADES),$(MAKE) --no-print-directory GRADE=$(grade) handoff;)
+endif
 
 # timing of the hand-off in both modes, at the slow corner for setup and the fast one
 # for hold
-HANDOFF_CHECK_DIR ?= build/handoff_check
+HANDOFF_CHECK_DIR ?= $(BUILD)/handoff_check
 HANDOFF_CHECK_LEVELS ?= epe_channel epe_top
 HANDOFF_CHECK_CORNERS ?= slow_1p08V_125C fast_1p32V_m40C
 HANDOFF_CHECK_MODES ?= func shift
-SIGNOFF_RUNS ?= build/signoff
+SIGNOFF_RUNS ?= $(BUILD)/signoff
 
 # a view whose slack stands above the layout's hides misses, one below only costs
 # margin. the tables are interpolated in slew and load, and each arc is the worst of
@@ -149,6 +152,7 @@ handoff-check: $(HANDOFF_DIR)/MANIFEST.txt
 	status=0; \
 	( $(call view_check,$(HANDOFF_DIR),$(HANDOFF_CHECK_LEVELS),$(HANDOFF_CHECK_CORNERS),$(HANDOFF_CHECK_MODES),$(HANDOFF_CHECK_DIR),$(HANDOFF_VIEW)) ) || status=1; \
 	( $(call parasitics_check,$(HANDOFF_DIR),$(HANDOFF_CHECK_LEVELS),$(HANDOFF_CHECK_CORNERS),$(HANDOFF_CHECK_MODES),$(HANDOFF_CHECK_DIR),$(HANDOFF_SPEF)) ) || status=1; \
+	$(if $(GRADE),,$(foreach grade,$(GRADES),$(MAKE) --no-print-directory GRADE=$(grade) handoff-check || status=1;)) \
 	exit $$status
 
 # both checks must pass on good input and fail on a wrong one: the partition at the

@@ -1,20 +1,25 @@
 # the whole sign-off: every level from its sources to GDS, the sign-off command
 # on each, and the own checks that it does not make
 
-SIGNOFF_STEPS := channel-signoff top-final top-signoff top-signoff-scripts eol-report \
-    top-antenna-strict abstract-antenna abstract-antenna-bad \
-    scan-shift-channel scan-shift-top xprop-rtl xprop-netlist
+# the steps of one grade, run for release 1.0 and then, as GRADE:STEP, for each further grade
+GRADES := g160
+GRADE_STEPS := channel-signoff top-final top-signoff top-signoff-scripts eol-report \
+    top-antenna-strict abstract-antenna scan-shift-channel scan-shift-top xprop-netlist
+SIGNOFF_STEPS := $(GRADE_STEPS) abstract-antenna-bad test-trunk-check xprop-rtl \
+    $(foreach grade,$(GRADES),$(addprefix $(grade):,$(GRADE_STEPS)))
 
 .PHONY: top-signoff
 top-signoff: top-final
-	signoff run -j $(THREADS) signoff/epe_top.toml --out build/signoff/epe_top
+	signoff run -j $(THREADS) signoff/epe_top$(GRADE_SUFFIX).toml --out $(BUILD)/signoff/epe_top
 
 .PHONY: signoff
 signoff:
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then \
+	  grade=; target=$$step; \
+	  case $$step in *:*) grade=$${step%%:*}; target=$${step#*:};; esac; \
+	  if $(MAKE) --no-print-directory GRADE=$$grade $$target; then \
 	    passed=$$((passed + 1)); echo "signoff: $$step passed"; \
 	  else \
 	    failed=$$((failed + 1)); echo "signoff: $$step FAILED"; \
@@ -26,8 +31,8 @@ signoff:
 # the end-of-life timing of both levels as the sign-off read it
 .PHONY: eol-report
 eol-report:
-	python3 scripts/eol_report.py build/signoff/epe_channel build/signoff/epe_top --flat $(TOP_CHECKS) \
-	    | tee build/signoff/eol_report.txt
+	python3 scripts/eol_report.py $(BUILD)/signoff/epe_channel $(BUILD)/signoff/epe_top --flat $(TOP_CHECKS) \
+	    | tee $(BUILD)/signoff/eol_report.txt
 
 # the kit's density rules on the top's merged layout, which the sign-off's configuration
 # leaves out: a copy of it with them on, run on a snapshot of the layout that a rebuild
@@ -51,7 +56,7 @@ top-drc-density: top-final
 # on a higher metal (as across the partition's edge) protects nothing below. the deck is
 # read from the kit and changed into build/ at run time. it marks every net from half the
 # limit of 200, so that the worst ratios are seen; up to 220 may stand
-ANTENNA_STRICT := build/antenna_strict
+ANTENNA_STRICT := $(BUILD)/antenna_strict
 ANTENNA_DECKS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANTENNA_THREADS ?= 4
 ANTENNA_LIMIT ?= 220

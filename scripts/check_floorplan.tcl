@@ -1,3 +1,4 @@
+source flow/common/kit.tcl
 source flow/channel/config.tcl
 
 set utilization_tolerance 3.0

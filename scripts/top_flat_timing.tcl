@@ -22,7 +22,7 @@ if {[llength $partitions] != 4} {
 
 # a mode's scene gets the parasitics read after it is defined, and its constraints
 # need the parasitics for the mean clock arrival
-set modes {func constraints/epe_top.func.sdc shift constraints/epe_top.shift.sdc}
+set modes [dict create func [mode_sdc epe_top func] shift [mode_sdc epe_top shift]]
 foreach mode [dict keys $modes] {
     set_mode $mode
     define_scene ${mode}_$corner -mode $mode -liberty [kit_libs $corner]

@@ -1,14 +1,14 @@
 # scan shift and four-state checks of the RTL and the stitched netlists
 
-TESTS_OUT ?= build/tests
+TESTS_OUT ?= $(BUILD)/tests
 
 # the latest stitched netlist of each level, unless given
 SCAN_CHANNEL_STAGES := 8_scan_chains/8_scan_chains 9_detail_place/9_detail_place 10_clock_tree/10_clock_tree \
     11_global_route/11_global_route 12_detail_route/12_detail_route 13_eco/13_eco 14_fill/14_fill final/epe_channel
 SCAN_TOP_STAGES := 5_global_place/5_global_place 6_detail_place/6_detail_place 7_clock_tree/7_clock_tree \
     8_global_route/8_global_route 9_detail_route/9_detail_route 10_fill/10_fill final/epe_top
-SCAN_CHANNEL_NETLIST ?= $(lastword $(wildcard $(SCAN_CHANNEL_STAGES:%=build/epe_channel/%.v)))
-SCAN_TOP_NETLIST ?= $(lastword $(wildcard $(SCAN_TOP_STAGES:%=build/epe_top/%.v)))
+SCAN_CHANNEL_NETLIST ?= $(lastword $(wildcard $(SCAN_CHANNEL_STAGES:%=$(CHANNEL)/%.v)))
+SCAN_TOP_NETLIST ?= $(lastword $(wildcard $(SCAN_TOP_STAGES:%=$(TOP)/%.v)))
 SCAN_LIMIT ?= 1000
 
 # cell and SRAM views: typical Liberty for pin directions and functions, the kit's models

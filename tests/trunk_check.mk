@@ -1,4 +1,4 @@
-TESTS_OUT ?= build/tests
+TESTS_OUT ?= $(BUILD)/tests
 TRUNK_CHECK_BAD = $(TESTS_OUT)/trunk_check_bad
 TRUNK_CHANNEL_DB ?= $(CHANNEL)/final/epe_channel.odb
 TRUNK_TOP_DB ?= $(TOP)/final/epe_top.odb

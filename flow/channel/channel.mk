@@ -1,13 +1,13 @@
-CHANNEL ?= build/epe_channel
+CHANNEL ?= $(BUILD)/epe_channel
 CHANNEL_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/epe_channel.json'))['files']))")
 CHANNEL_SETTINGS := flow/common/kit.tcl flow/common/stage.tcl flow/common/checks.tcl flow/common/clock_nets.tcl flow/common/scan.tcl \
     $(LAYOUT_HOOKS) \
-    flow/channel/config.tcl constraints/epe_channel.func.sdc constraints/epe_channel.shift.sdc \
+    flow/channel/config.tcl $(CHANNEL_SDC_FUNC) constraints/epe_channel.shift.sdc \
     constraints/eol_derate.tcl
 
 # synthesis
-$(CHANNEL)/1_synth/key: $(CHANNEL_RTL) rtl/epe_config.vh designs/epe_channel.json $(SYNTH_SCRIPT) \
-    tools/tools.mk constraints/epe_channel.func.sdc constraints/eol_derate.tcl flow/common/kit.tcl FORCE
+$(CHANNEL)/1_synth/key: $(CHANNEL_RTL) rtl/epe_config.vh designs/epe_channel$(GRADE_SUFFIX).json $(SYNTH_SCRIPT) \
+    tools/tools.mk $(CHANNEL_SDC_FUNC) constraints/eol_derate.tcl flow/common/kit.tcl FORCE
 	$(call write_key,$(CHANNEL_RTL))
 
 $(CHANNEL)/1_synth/epe_channel.v: $(CHANNEL)/1_synth/key
@@ -189,7 +189,7 @@ channel-abstract: $(CHANNEL_VIEWS)
 
 # the whole sign-off of the partition, after the views and the own checks
 channel-signoff: channel-final channel-abstract channel-signoff-scripts
-	signoff run -j $(THREADS) signoff/epe_channel.toml --out build/signoff/epe_channel
+	signoff run -j $(THREADS) signoff/epe_channel$(GRADE_SUFFIX).toml --out $(BUILD)/signoff/epe_channel
 
 FLOORPLAN_STAGE ?= 8_scan_chains
 check-floorplan: $(CHANNEL)/$(FLOORPLAN_STAGE)/$(FLOORPLAN_STAGE).odb

@@ -1,7 +1,7 @@
 # partition epe_channel in its own frame, as u_ch0 (R0, west of the spine)
 set design epe_channel
-set sdc_func constraints/epe_channel.func.sdc
-set sdc_shift constraints/epe_channel.shift.sdc
+set sdc_func [mode_sdc $design func]
+set sdc_shift [mode_sdc $design shift]
 
 # floorplan
 # the width is one macro row and its gap. the height gives the target utilization

@@ -74,3 +74,16 @@ proc kit_apply_rc {} {
         [[ord::get_db_tech] findLayer $layer] setResistance $ohms
     }
 }
+
+# the grade being built, empty for release 1.0 and g160 for the 160 MHz grade
+proc grade {} {
+    expr {[info exists ::env(GRADE)] ? $::env(GRADE) : ""}
+}
+
+# the grade has its own constraints of mode func, and shares mode shift with release 1.0
+proc mode_sdc {design mode} {
+    if {$mode eq "func" && [grade] ne ""} {
+        return constraints/${design}_[grade].func.sdc
+    }
+    return constraints/$design.$mode.sdc
+}

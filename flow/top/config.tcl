@@ -1,7 +1,7 @@
 # top epe_top: four partitions around a north-south spine
 set design epe_top
-set sdc_func constraints/epe_top.func.sdc
-set sdc_shift constraints/epe_top.shift.sdc
+set sdc_func [mode_sdc $design func]
+set sdc_shift [mode_sdc $design shift]
 set corners {slow fast}
 set partition epe_channel
 set partition_views $::env(PARTITION_VIEWS)

@@ -1,11 +1,11 @@
-TOP := build/epe_top
+TOP := $(BUILD)/epe_top
 TOP_THREADS ?= 4
 TOP_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/epe_top.json'))['files']))")
-TOP_PARTITION_VIEWS ?= build/epe_channel/abstract
+TOP_PARTITION_VIEWS ?= $(BUILD)/epe_channel/abstract
 TOP_VIEWS := $(TOP_PARTITION_VIEWS)/epe_channel.lef \
     $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(TOP_PARTITION_VIEWS)/epe_channel_$(corner).lib)
 TOP_SETTINGS := flow/common/kit.tcl flow/common/stage.tcl flow/common/checks.tcl flow/common/scan.tcl \
-    flow/top/config.tcl flow/top/views.tcl constraints/epe_top.func.sdc constraints/epe_top.shift.sdc \
+    flow/top/config.tcl flow/top/views.tcl $(TOP_SDC_FUNC) constraints/epe_top.shift.sdc \
     constraints/eol_derate.tcl flow/common/clock_nets.tcl $(LAYOUT_HOOKS) \
     $(TOP_VIEWS)
 TOP_ENV = THREADS=$(TOP_THREADS) PARTITION_VIEWS=$(TOP_PARTITION_VIEWS)
@@ -13,8 +13,8 @@ TOP_ENV = THREADS=$(TOP_THREADS) PARTITION_VIEWS=$(TOP_PARTITION_VIEWS)
 # synthesis, with the partitions as black boxes
 TOP_NETLIST := $(TOP)/1_synth/epe_top.v
 
-$(TOP)/1_synth/key: $(TOP_RTL) rtl/epe_config.vh designs/epe_top.json $(SYNTH_SCRIPT) tools/tools.mk \
-    constraints/epe_top.func.sdc constraints/eol_derate.tcl flow/common/kit.tcl FORCE
+$(TOP)/1_synth/key: $(TOP_RTL) rtl/epe_config.vh designs/epe_top$(GRADE_SUFFIX).json $(SYNTH_SCRIPT) tools/tools.mk \
+    $(TOP_SDC_FUNC) constraints/eol_derate.tcl flow/common/kit.tcl FORCE
 	$(call write_key,$(TOP_RTL))
 
 $(TOP_NETLIST): $(TOP)/1_synth/key
@@ -72,7 +72,7 @@ $(TOP_FINAL) &: $(TOP)/final/key
 
 # the GDS, streamed from the DEF's own folder, with the layouts of the cells, the SRAMs
 # and the partition
-TOP_PARTITION_GDS ?= build/epe_channel/final/epe_channel.gds
+TOP_PARTITION_GDS ?= $(BUILD)/epe_channel/final/epe_channel.gds
 TOP_GDS_CELLS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
     $(foreach macro,RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds) \
     $(abspath $(TOP_PARTITION_GDS))
@@ -100,9 +100,9 @@ $(TOP)/epe_top.png: $(TOP)/picture/key
 # across both levels from the netlists and parasitics of those runs, channels and
 # partition utilization, clock slew at every corner, the trunk nets' layers and
 # widths, and the split of the static drop between the levels
-TOP_SIGNOFF ?= build/signoff/epe_top
-PARTITION_SIGNOFF ?= build/signoff/epe_channel
-PARTITION_PLACED ?= build/epe_channel/9_detail_place/9_detail_place.odb
+TOP_SIGNOFF ?= $(BUILD)/signoff/epe_top
+PARTITION_SIGNOFF ?= $(BUILD)/signoff/epe_channel
+PARTITION_PLACED ?= $(BUILD)/epe_channel/9_detail_place/9_detail_place.odb
 TOP_CHECKS := $(TOP)/checks
 
 .PHONY: top-signoff-scripts
@@ -153,4 +153,4 @@ top-picture: $(TOP)/epe_top.png
 
 # constraints on the placed top, in a folder of its own beside the netlist's early run
 top-early: $(TOP)/6_detail_place/6_detail_place.def
-	signoff run -j $(TOP_THREADS) signoff/epe_top.toml --early $< --out $(TOP)/early_place
+	signoff run -j $(TOP_THREADS) signoff/epe_top$(GRADE_SUFFIX).toml --early $< --out $(TOP)/early_place

@@ -1,0 +1,66 @@
+# the 160 MHz grade of epe_channel: the same locked limits as release 1.0, the functional
+# period at 6.250 ns (the goal below), and its own build folders
+include = "signoff/epe_channel.limits.toml"
+name = "epe_channel-g160"
+design = "designs/epe_channel_g160.json"
+
+[vars]
+# the grade builds into folders of its own
+build = "build/g160"
+
+[files]
+synth = "$build/epe_channel/1_synth/epe_channel.v"
+def = "$build/epe_channel/final/epe_channel.def"
+gds = "$build/epe_channel/final/epe_channel.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/epe_channel_g160.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/epe_channel.shift.sdc"]
+
+# port budgets of the partition, derived from the top's in the integration notes
+[[timing.port]]
+name = ["rst_n", "mk_*", "tw_*"]
+modes = ["func"]
+input_ns = [0.0, 3.15]
+
+[[timing.port]]
+name = ["sh_*"]
+modes = ["func"]
+output_ns = [0.0, 3.5]
+
+[[timing.port]]
+name = ["scan_*"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 25.0]
+output_pct = [0.0, 25.0]
+
+[[timing.port]]
+name = ["*"]
+driver = "sg13g2_buf_4"
+load_ff = 20.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "every flop becomes a scan flop after the floorplan, and the chains are stitched by placement"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# the grade's own bar: the functional clock at 160 MHz
+[[goal]]
+figure = "period_ns"
+max = 6.250
