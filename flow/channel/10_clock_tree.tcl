@@ -31,6 +31,16 @@ dict for {mode sdc} $modes {
 estimate_parasitics -placement
 report_clock_skew -digits 3
 
+# the grade's SRAM clocks, then the constraints again for the mean arrival
+if {$sram_clock_schedule} {
+    source flow/channel/sram_clock.tcl
+    dict for {mode sdc} $modes {
+        stage_constraints $sdc $mode
+    }
+    estimate_parasitics -placement
+    report_clock_skew -digits 3
+}
+
 # setup first, then hold in both modes and at both corners, with the margin that the
 # SRAM inputs need
 repair_timing -setup

@@ -2,7 +2,7 @@ CHANNEL ?= $(BUILD)/epe_channel
 CHANNEL_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/epe_channel.json'))['files']))")
 CHANNEL_SETTINGS := flow/common/kit.tcl flow/common/stage.tcl flow/common/checks.tcl flow/common/clock_nets.tcl flow/common/scan.tcl \
     $(LAYOUT_HOOKS) \
-    flow/channel/config.tcl $(CHANNEL_SDC_FUNC) constraints/epe_channel.shift.sdc \
+    flow/channel/config.tcl flow/channel/sram_clock.tcl $(CHANNEL_SDC_FUNC) constraints/epe_channel.shift.sdc \
     constraints/eol_derate.tcl
 
 # synthesis
@@ -143,7 +143,8 @@ $(CHANNEL_VIEWS) &: $(CHANNEL)/abstract/key
 	done
 
 # own checks of the final layout: clock transition at every pin of the tree in each
-# mode and corner, the trunk nets' layers and widths, and a picture
+# mode and corner, each SRAM's clock against its capture registers, the trunk nets'
+# layers and widths, and a picture
 CHANNEL_CHECKS := $(CHANNEL)/checks
 
 .PHONY: channel-signoff-scripts
@@ -158,6 +159,12 @@ channel-signoff-scripts: $(CHANNEL_HANDOFF)
 	            $(call layout,scripts/check_clock_slew.tcl,$(CHANNEL_CHECKS)/clock_slew_$${mode}_$$short.log) || status=1; \
 	        tail -n 1 $(CHANNEL_CHECKS)/clock_slew_$${mode}_$$short.rpt; \
 	    done; \
+	done; \
+	for corner in $(CHANNEL_CORNERS); do \
+	    short=$${corner%%_*}; \
+	    CHECK_DB=$(CHANNEL)/final/epe_channel.odb CHECK_SPEF=$(CHANNEL)/handoff/epe_channel_$$corner.spef \
+	        CORNER=$$short REPORT=$(CHANNEL_CHECKS)/sram_clock_$$short.rpt \
+	        $(call layout,scripts/sram_clock_report.tcl,$(CHANNEL_CHECKS)/sram_clock_$$short.log) || status=1; \
 	done; \
 	CHECK_DB=$(CHANNEL)/final/epe_channel.odb REPORT=$(CHANNEL_CHECKS)/clock_trunk.rpt \
 	    $(call layout,scripts/check_clock_trunk.tcl,$(CHANNEL_CHECKS)/clock_trunk.log) || status=1; \

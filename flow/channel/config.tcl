@@ -53,6 +53,16 @@ set clock_cluster_diameter 60.0
 set clock_max_skew 0.10
 set hold_margin 0.10
 
+# the 160 MHz grade moves each SRAM's clock ahead of its capture registers by a tap on an
+# earlier net of its branch and a chain of buffers. the offset is half of what the macro's
+# input side keeps over its read path, at most what gives the read path its margin, and
+# leaves the read hold its keep
+set sram_clock_schedule [expr {[grade] eq "g160"}]
+set sram_clock_buffer sg13g2_buf_8
+set sram_clock_chain_max 2
+set sram_clock_read_margin 0.20
+set sram_clock_hold_keep 0.30
+
 # routing capacity held back on each layer for global routing
 set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
