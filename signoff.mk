@@ -3,9 +3,9 @@
 
 # the steps of one grade, run for release 1.0 and then, as GRADE:STEP, for each further grade
 GRADES := g160
-GRADE_STEPS := channel-signoff top-final top-signoff top-signoff-scripts eol-report \
+GRADE_STEPS := channel-signoff top-final top-signoff top-signoff-scripts port-registers eol-report \
     top-antenna-strict abstract-antenna scan-shift-channel scan-shift-top xprop-netlist
-SIGNOFF_STEPS := $(GRADE_STEPS) abstract-antenna-bad test-trunk-check xprop-rtl \
+SIGNOFF_STEPS := $(GRADE_STEPS) abstract-antenna-bad test-port-registers test-trunk-check xprop-rtl \
     $(foreach grade,$(GRADES),$(addprefix $(grade):,$(GRADE_STEPS)))
 
 .PHONY: top-signoff
