@@ -24,7 +24,7 @@ set files [regexp -all -inline {[^",\s]+} $listed]
 if {[info exists ::env(RTL_FILES)] && $::env(RTL_FILES) ne ""} {
     set files $::env(RTL_FILES)
 }
-set sdc constraints/$level.func.sdc
+set sdc [mode_sdc $level func]
 
 # slow cells first, since the first library sets the units, then the SRAMs
 foreach lib [kit_libs slow] {
