@@ -48,58 +48,7 @@ foreach layer_name $trunk_layers {
     }
 }
 
-# wires and supply shapes of every net on the trunk layers, in buckets of 10 um, for
-# the gap between each trunk wire and its neighbours. via enclosures are left out
-set bucket [expr {10 * $dbu}]
-set neighbours [dict create]
-proc add_neighbour {name layer box} {
-    lassign $box x0 y0 x1 y1
-    for {set bx [expr {$x0 / $::bucket}]} {$bx <= $x1 / $::bucket} {incr bx} {
-        for {set by [expr {$y0 / $::bucket}]} {$by <= $y1 / $::bucket} {incr by} {
-            dict lappend ::neighbours "$layer,$bx,$by" [list $name {*}$box]
-        }
-    }
-}
-set shape [odb::dbShape]
-foreach net [$block getNets] {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        set shapes [odb::dbWireShapeItr]
-        $shapes begin $wire
-        while {[$shapes next $shape]} {
-            if {[$shape isVia] || [[$shape getTechLayer] getName] ni $trunk_layers} continue
-            add_neighbour [$net getName] [[$shape getTechLayer] getName] \
-                [list [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
-        }
-    }
-    foreach swire [$net getSWires] {
-        foreach box [$swire getWires] {
-            if {[$box isVia] || [[$box getTechLayer] getName] ni $trunk_layers} continue
-            add_neighbour [$net getName] [[$box getTechLayer] getName] \
-                [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-    }
-}
-
-# nearest shape of another net to a trunk wire, in database units
-proc nearest_gap {name layer x0 y0 x1 y1 reach} {
-    set nearest [expr {double($reach)}]
-    set reach [expr {int(ceil($reach))}]
-    for {set bx [expr {($x0 - $reach) / $::bucket}]} {$bx <= ($x1 + $reach) / $::bucket} {incr bx} {
-        for {set by [expr {($y0 - $reach) / $::bucket}]} {$by <= ($y1 + $reach) / $::bucket} {incr by} {
-            if {![dict exists $::neighbours "$layer,$bx,$by"]} continue
-            foreach other [dict get $::neighbours "$layer,$bx,$by"] {
-                lassign $other other_name ox0 oy0 ox1 oy1
-                if {$other_name eq $name} continue
-                set dx [expr {max(0, $x0 - $ox1, $ox0 - $x1)}]
-                set dy [expr {max(0, $y0 - $oy1, $oy0 - $y1)}]
-                set gap [expr {$dx && $dy ? hypot($dx, $dy) : max($dx, $dy)}]
-                set nearest [expr {min($nearest, $gap)}]
-            }
-        }
-    }
-    return $nearest
-}
+set neighbours [layer_shapes $trunk_layers]
 set rule_spacing [tcl::mathfunc::max {*}[lmap layer_name $trunk_layers {
     [$rule getLayerRule [$tech findLayer $layer_name]] getSpacing
 }]]
@@ -132,8 +81,8 @@ foreach name $nets {
                 dict set length $layer_name [expr {[dict get $length $layer_name] + $segment}]
                 if {[dict exists $rule_width $layer_name] && $width >= [dict get $rule_width $layer_name]} {
                     dict set length double [expr {[dict get $length double] + $segment}]
-                    set gap [expr {min($gap, [nearest_gap $name $layer_name [$shape xMin] [$shape yMin] \
-                        [$shape xMax] [$shape yMax] $gap])}]
+                    set gap [expr {min($gap, [lindex [nearest_shape $neighbours $name $layer_name [$shape xMin] \
+                        [$shape yMin] [$shape xMax] [$shape yMax] $gap] 0])}]
                 } else {
                     dict set length taper [expr {[dict get $length taper] + $segment}]
                     set longest_taper [expr {max($longest_taper, $segment)}]

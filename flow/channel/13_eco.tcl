@@ -36,6 +36,49 @@ detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
 if {[file size $folder/route_drc.rpt]} {
     error "the router left violations, see $folder/route_drc.rpt"
 }
+
+# the router keeps the trunk rule's spacing along parallel runs but not always between
+# corners. a trunk net that comes too near another net is routed again, with a supply
+# shape blocked out by the spacing and a signal net routed again as well
+set rule [[ord::get_db_block] findNonDefaultRule $eol::trunk_rule]
+set faults [trunk_spacing_faults clk $eol::trunk_layers $rule]
+if {[llength $faults]} {
+    set block [ord::get_db_block]
+    set blockages {}
+    set nets {}
+    foreach fault $faults {
+        lassign $fault trunk layer_name other box
+        puts "eco: $trunk on $layer_name too near $other at $box"
+        lappend nets $trunk
+        set other_net [$block findNet $other]
+        if {[$other_net isSpecial]} {
+            set layer [[ord::get_db_tech] findLayer $layer_name]
+            set spacing [[$rule getLayerRule $layer] getSpacing]
+            lassign $box x0 y0 x1 y1
+            lappend blockages [odb::dbObstruction_create $block $layer [expr {$x0 - $spacing}] \
+                [expr {$y0 - $spacing}] [expr {$x1 + $spacing}] [expr {$y1 + $spacing}]]
+        } else {
+            lappend nets $other
+        }
+    }
+    global_route -start_incremental
+    foreach name [lsort -unique $nets] {
+        odb::dbWire_destroy [[$block findNet $name] getWire]
+    }
+    global_route -end_incremental
+    detailed_route -bottom_routing_layer $bottom -top_routing_layer $top \
+        -output_drc $folder/route_drc.rpt -verbose 1
+    foreach blockage $blockages {
+        odb::dbObstruction_destroy $blockage
+    }
+    if {[file size $folder/route_drc.rpt]} {
+        error "the router left violations, see $folder/route_drc.rpt"
+    }
+    set faults [trunk_spacing_faults clk $eol::trunk_layers $rule]
+    if {[llength $faults]} {
+        error "[llength $faults] trunk wires still too near another net, such as [lindex $faults 0]"
+    }
+}
 set antennas [check_antennas -report_file $folder/antenna.rpt]
 if {$antennas} {
     error "$antennas antenna violations after the eco"

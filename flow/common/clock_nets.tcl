@@ -67,3 +67,92 @@ proc mixed_trunk_nets {port} {
     }
     return $mixed
 }
+
+# wires and supply shapes of every net on the given layers, in buckets of 10 um, for the
+# gap between a trunk wire and its neighbours. via enclosures are left out
+proc layer_shapes {layers} {
+    set block [ord::get_db_block]
+    set ::shape_bucket [expr {10 * [$block getDbUnitsPerMicron]}]
+    set shapes [dict create]
+    set shape [odb::dbShape]
+    foreach net [$block getNets] {
+        set boxes {}
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            set iterator [odb::dbWireShapeItr]
+            $iterator begin $wire
+            while {[$iterator next $shape]} {
+                if {[$shape isVia] || [[$shape getTechLayer] getName] ni $layers} continue
+                lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+            }
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {[$box isVia] || [[$box getTechLayer] getName] ni $layers} continue
+                lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+            }
+        }
+        foreach box $boxes {
+            lassign $box layer x0 y0 x1 y1
+            for {set bx [expr {$x0 / $::shape_bucket}]} {$bx <= $x1 / $::shape_bucket} {incr bx} {
+                for {set by [expr {$y0 / $::shape_bucket}]} {$by <= $y1 / $::shape_bucket} {incr by} {
+                    dict lappend shapes "$layer,$bx,$by" [list [$net getName] $x0 $y0 $x1 $y1]
+                }
+            }
+        }
+    }
+    return $shapes
+}
+
+# nearest shape of another net to a box, within reach, as its gap in database units
+# (corners apart by their diagonal), the net's name and the shape
+proc nearest_shape {shapes name layer x0 y0 x1 y1 reach} {
+    set nearest [list [expr {double($reach)}] {} {}]
+    set reach [expr {int(ceil($reach))}]
+    for {set bx [expr {($x0 - $reach) / $::shape_bucket}]} {$bx <= ($x1 + $reach) / $::shape_bucket} {incr bx} {
+        for {set by [expr {($y0 - $reach) / $::shape_bucket}]} {$by <= ($y1 + $reach) / $::shape_bucket} {incr by} {
+            if {![dict exists $shapes "$layer,$bx,$by"]} continue
+            foreach other [dict get $shapes "$layer,$bx,$by"] {
+                lassign $other other_name ox0 oy0 ox1 oy1
+                if {$other_name eq $name} continue
+                set dx [expr {max(0, $x0 - $ox1, $ox0 - $x1)}]
+                set dy [expr {max(0, $y0 - $oy1, $oy0 - $y1)}]
+                set gap [expr {$dx && $dy ? hypot($dx, $dy) : max($dx, $dy)}]
+                if {$gap < [lindex $nearest 0]} {
+                    set nearest [list $gap $other_name [lrange $other 1 end]]
+                }
+            }
+        }
+    }
+    return $nearest
+}
+
+# trunk wires of the rule's width that lie nearer another net than the rule's spacing,
+# as a list of the trunk net, the layer and the other net with its shape
+proc trunk_spacing_faults {port layers rule} {
+    set block [ord::get_db_block]
+    set tech [ord::get_db_tech]
+    set shapes [layer_shapes $layers]
+    set faults {}
+    set shape [odb::dbShape]
+    foreach name [trunk_nets $port] {
+        set wire [[$block findNet $name] getWire]
+        if {$wire eq "NULL"} continue
+        set iterator [odb::dbWireShapeItr]
+        $iterator begin $wire
+        while {[$iterator next $shape]} {
+            if {[$shape isVia]} continue
+            set layer [$shape getTechLayer]
+            if {[$layer getName] ni $layers} continue
+            set layer_rule [$rule getLayerRule $layer]
+            if {$layer_rule eq "NULL" || min([$shape getDX], [$shape getDY]) < [$layer_rule getWidth]} continue
+            set spacing [$layer_rule getSpacing]
+            lassign [nearest_shape $shapes $name [$layer getName] [$shape xMin] [$shape yMin] \
+                [$shape xMax] [$shape yMax] $spacing] gap other box
+            if {$gap < $spacing} {
+                lappend faults [list $name [$layer getName] $other $box]
+            }
+        }
+    }
+    return [lsort -unique $faults]
+}
