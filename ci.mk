@@ -1,13 +1,15 @@
 # continuous integration, as the README gives it
 
 CI_OUT := build/ci
-CI_STEPS := tool-check bench-epe_channel bench-epe_top ci-channel early check-floorplan
+CI_STEPS := tool-check bench-epe_channel bench-epe_top bench-epe_channel_g160 bench-epe_top_g160 ci-channel early \
+    check-floorplan
 
-# function checks of each level: lock, design description, bench, coverage and mutants
+# function checks of each level and grade: lock, design description, bench, coverage and
+# mutants
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
-.PHONY: bench-epe_channel bench-epe_top
-bench-epe_channel bench-epe_top:
+.PHONY: bench-epe_channel bench-epe_top bench-epe_channel_g160 bench-epe_top_g160
+bench-epe_channel bench-epe_top bench-epe_channel_g160 bench-epe_top_g160:
 	signoff run -j 4 signoff/$(@:bench-%=%).toml --only $(CI_CHECKS) --out $(CI_OUT)/$(@:bench-%=%)
 
 .PHONY: ci
