@@ -12,8 +12,12 @@ proc level_drop {level path} {
     set channel [open $path]
     set report [json::json2dict [read $channel]]
     close $channel
-    if {[dict get $report name] ne $level} {
-        error "$path is the report of [dict get $report name], not of $level"
+    set name $level
+    if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
+        set name $level-$::env(GRADE)
+    }
+    if {[dict get $report name] ne $name} {
+        error "$path is the report of [dict get $report name], not of $name"
     }
     if {![dict exists $report checks ir]} {
         error "$level: the sign-off run at $path did not run the ir check"

@@ -105,6 +105,17 @@ proc remove_unloaded {net} {
     }
 }
 
+# the registers' mean clock arrival, which the port budgets count from
+proc register_mean_arrival {} {
+    estimate_parasitics -placement
+    set arrivals [lmap pin [all_registers -clock_pins -edge_triggered] {
+        if {[get_property [get_property $pin instance] is_memory]} continue
+        get_property $pin arrival_max_rise
+    }]
+    expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+set mean_before [register_mean_arrival]
+
 puts $report [format "%-26s %8s %8s %8s %8s %8s %8s" sram captures read input "out hold" "in hold" target]
 set srams [lsort [lmap inst [$block getInsts] {
     if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
@@ -171,5 +182,7 @@ foreach net [trunk_nets clk] {
         assign_ndr -ndr $eol::trunk_rule -net $net
     }
 }
+puts $report [format "registers' mean clock arrival %.4f ns before the schedule, %.4f ns after" \
+    $mean_before [register_mean_arrival]]
 close $report
 puts [exec cat $::env(STAGE_DIR)/sram_clock.rpt]
