@@ -228,3 +228,63 @@ constraints, the clock tree and the hand-off in the same way.
      - The top's sign-off runs them on every run.
      - Top sign-off drc (runs t12 and t13).
 
+
+160 MHz grade
+-------------
+
+The plan of the 160 MHz grade was reviewed against the requirements and the
+sign-off reports of release 1.0 (run r03).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 26 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - G1
+     - An SRAM clock tapped straight from a trunk net, such as the root net
+       ``clknet_0_clk``, made the flow call that net a leaf, because it
+       reached a macro clock pin. The net then lost the trunk rule, and both
+       trunk reports left it out and still showed no failure.
+     - high
+     - Each advanced SRAM clock leaves the tree through a buffer of its own
+       at the tap point. A tree net that drives any buffer or clock gate is a
+       trunk net, and both trunk checks fail a trunk net that also reaches a
+       clock pin.
+     - Trunk reports of both grades in ``make signoff``, and ``make
+       test-trunk-check``, which hangs an SRAM clock pin and a partition
+       ``clk`` pin on the root net and expects each check to fail there.
+   * - G2
+     - The locked period of 7.142 ns binds first, so a grade that closed only
+       at 6.9 ns would still pass.
+     - high
+     - The grade's configurations add a goal of ``period_ns`` at most 6.250,
+       with design files whose target is 6.250 ns.
+     - Goals check of both grade configurations (run g02).
+   * - G3
+     - Giving release 1.0 a variant name would rename its record rows, stop
+       writing ``build/signoff/epe_channel`` that the own checks read, and let
+       a pending row under the file's name hide a regression of release 1.0.
+     - high
+     - The release configurations stay byte for byte. The grade has
+       configuration files of its own, named ``epe_channel-g160`` and
+       ``epe_top-g160``, built under ``build/g160``, and any pending row of
+       the grade names the grade.
+     - Release 1.0 rebuilt by the same ``make signoff`` to the same DEF with
+       the record check passing, and the lock check (run r04).
+   * - G4
+     - No script held the port registers to 2% of the period, since the
+       sign-off's bar with macros is 3% or 0.5 ns. A schedule that delayed the
+       SRAM capture registers instead of advancing the SRAM clocks would move
+       the mean that every port budget counts from.
+     - medium
+     - Only SRAM clock pins are advanced and no register is delayed.
+       ``make port-registers`` measures the clock arrival at every port
+       register of both levels, in every mode and corner on the sign-off's
+       parasitics, and fails beyond 2% of the period from their mean.
+     - ``make port-registers`` for both grades in ``make signoff``, and
+       ``make test-port-registers``, which slows one port register's clock
+       and expects the check to fail on it.

@@ -6,19 +6,21 @@ Integration
 ``epe_channel`` (``u_ch0`` to ``u_ch3``) in two columns beside a north-south
 spine, which carries the top's port registers, decoders, run control and the
 768-bit sample bus. The block runs on one clock, ``clk``, at 7.142 ns
-(140 MHz) in mode ``func`` and at 40 ns in mode ``shift``. Both levels are
-handed off with a full set of views, and the chip can be timed with the top
-as one cell or with the whole hierarchy.
+(140 MHz) in mode ``func`` and at 40 ns in mode ``shift``. A second grade of
+the same design runs at 6.250 ns (160 MHz) in mode ``func`` (`160 MHz
+grade`_). Both levels are handed off with a full set of views, and the chip
+can be timed with the top as one cell or with the whole hierarchy.
 
 Hand-off views
 --------------
 
-``make handoff`` (``handoff.mk``) collects the views of both levels into
-``build/handoff/``, one folder for each level. The folder is cleared before
-the files are copied from the build of each level, and nothing of an earlier
-hand-off remains. ``CORNER`` below stands for each of ``slow_1p08V_125C``,
-``typ_1p20V_25C`` and ``fast_1p32V_m40C``, and ``LEVEL`` for ``epe_channel``
-and ``epe_top``.
+``make handoff`` (``handoff.mk``) collects the views of both levels of
+release 1.0 into ``build/handoff/``, one folder for each level, and those of
+the 160 MHz grade into ``build/g160/handoff/`` (`160 MHz grade`_). Each
+folder is cleared before the files are copied from the build of each level,
+and nothing of an earlier hand-off remains. ``CORNER`` below stands for each
+of ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, and
+``LEVEL`` for ``epe_channel`` and ``epe_top``.
 
 .. list-table::
    :header-rows: 1
@@ -567,10 +569,73 @@ every net from a ratio of 100, half the kit's limit of 200, so that the worst
 ratios are seen, and up to 220 may stand. A ratio above 220 or a marker of
 any other rule fails the run.
 
+160 MHz grade
+-------------
+
+The grade of the 2.56 GS/s generator runs the same block at 6.250 ns
+(160 MHz) in mode ``func``. Mode ``shift``, the pins, outlines, supply pins,
+keep-outs, antenna areas, the derate script and the top's port budgets in
+nanoseconds are those of release 1.0, and so is the latency of 10 cycles.
+``make GRADE=g160 handoff`` (also run by ``make handoff``) writes the grade's
+set into ``build/g160/handoff/`` with the same files and manifest as
+`Hand-off views`_, its constraints of mode ``func`` at 6.250 ns, and ``make
+handoff-check`` covers both grades.
+
+Each level of the grade is its own implementation: it is synthesized against
+the grade's constraints, and its partition clocks each SRAM ahead of the
+registers that capture its data (specification, 160 MHz grade). The grade's
+timing views therefore differ from release 1.0's, and a top links only the
+views of its own grade. The release 1.0 partition views carry a minimum
+period of 6.476 ns at ``slow_1p08V_125C``, so a top of the grade built on
+them fails at 6.250 ns, and the grade's views carry 6.075 ns.
+
+Partition budgets at 6.250 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top path estimates of `Partition budgets`_ are wire and cell delays and do
+not change with the period. The partition's budgets are scaled with the
+period (3.6 x 6.250 / 7.142 = 3.15 ns and 4.0 x 6.250 / 7.142 = 3.50 ns), so
+that the top and the partition give up the 0.892 ns in the proportion of the
+release's split. Flat timing of both routed levels checks the sum
+(run g02).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 12 20 16 20
+
+   * - ports
+     - kind
+     - budget, max / min
+     - top path (estimate)
+     - left to the top
+     - partition path, slack (run g02)
+   * - ``rst_n``, ``mk_*``, ``tw_*``
+     - input
+     - 3.15 / 0 ns
+     - 1.98 ns
+     - 1.17 ns
+     - 2.90 ns available, 1.615 ns slack
+   * - ``sh_*``
+     - output
+     - 3.50 / 0 ns
+     - 1.96 ns
+     - 1.54 ns
+     - 2.55 ns available, 1.533 ns slack
+   * - ``scan_*``
+     - both
+     - 25% / 0 of the period
+     -
+     -
+     -
+
+Across the boundary, flat timing of both routed levels of the grade gives
++1.036 ns of setup and +0.210 ns of hold on the paths that cross a
+partition's edge (run g02).
+
 Checked and not checked
 -----------------------
 
-Checked:
+Checked, for both grades:
 
 - the whole sign-off of both levels by the machine's ``signoff`` command
   (``make signoff``),
@@ -579,8 +644,14 @@ Checked:
 - clock transition at every clock pin of both levels, at every corner and in
   both modes (``scripts/check_clock_slew.tcl``,
   ``scripts/top_clock_slew.tcl``),
-- layers and widths of the clock trunk nets of both levels
-  (``scripts/check_clock_trunk.tcl``, ``scripts/top_trunk_report.tcl``),
+- layers and widths of the clock trunk nets of both levels, where a trunk
+  net is every tree net that drives a buffer or clock gate and fails if it
+  also reaches a clock pin (``scripts/check_clock_trunk.tcl``,
+  ``scripts/top_trunk_report.tcl``, and ``make test-trunk-check`` for a
+  failing case),
+- the clock arrival at every port register of both levels, within 2% of the
+  period of their mean in every mode and corner (``make port-registers``,
+  and ``make test-port-registers`` for a failing case),
 - the strict antenna reading on the merged top GDS
   (``make top-antenna-strict``),
 - the kit's extra DRC rules at the top (``extra_rules`` in

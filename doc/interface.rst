@@ -6,6 +6,9 @@ clock, ``clk``, and one reset, ``rst_n``, which is active low and synchronous
 to ``clk``. Every input is sampled on the rising edge of ``clk``. Every output
 is driven from a register clocked by ``clk``.
 
+The 160 MHz grade has exactly this interface, with the same latency, and
+differs only in its clock period.
+
 In this document a word is the set of values sampled on one rising edge. Word
 ``k`` of a stream is sampled at edge ``E(k)``, and the next word at
 ``E(k) + 1``.
@@ -24,7 +27,8 @@ Ports
    * - ``clk``
      - 1
      - in
-     - Sample clock, 140 MHz in functional mode, 25 MHz in scan shift.
+     - Sample clock, 140 MHz in functional mode (160 MHz in the 160 MHz
+       grade), 25 MHz in scan shift.
    * - ``rst_n``
      - 1
      - in

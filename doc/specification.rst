@@ -261,6 +261,97 @@ and 0.4 ns, and defines the non-default rule for trunk nets. Every mode's
 constraints and every flow stage read it. Setup is signed off at the slow
 corner and hold at the fast corner with these derates.
 
+160 MHz grade
+-------------
+
+The block also runs at 160 MHz (6.250 ns), a sixteenth of the DAC rate of the
+2.56 GS/s generator. This grade is a second implementation of the same RTL
+beside release 1.0, built with ``make GRADE=g160`` into ``build/g160`` and
+signed off as ``epe_channel-g160`` and ``epe_top-g160``. Only the period of
+mode ``func`` changes. Mode ``shift`` stays at 40 ns, the top's port budgets
+stay in nanoseconds, and the floorplan, pins, layers, latency (10 cycles) and
+interface are those of release 1.0. Each level is synthesized against the
+grade's own constraints. The partition's port budgets are derived again in the
+integration notes (Port budgets).
+
+At 6.250 ns the release layout misses setup only on the SRAM reads (128
+shape copy endpoints at -0.223 ns and 22 descriptor bank endpoints at
+-0.134 ns, run g01). An SRAM read is the macro's access time, the reset gate
+in front of the capture register and that register's setup, so no logic can
+be taken out of it. The grade therefore clocks each SRAM earlier than its
+capture registers. In the clock tree stage, once the tree is built,
+``flow/channel/sram_clock.tcl`` finds each SRAM and the registers that capture
+its data by timing queries and reads both sides of the macro in both modes at
+the slow and fast corners. The target offset is half of the setup slack that
+the macro's inputs keep above its read path, at most what gives the read path
+0.20 ns, and it leaves at least 0.30 ns of hold on the read path. The SRAM's
+clock pin is then moved to an earlier net of its own branch of the tree,
+through one or two ``sg13g2_buf_8`` of its own, the first placed at the tap
+point. Every tap and chain length on the branch is timed, and the offset
+nearest the target is kept. Only SRAM clock pins move, so the mean clock
+arrival at the registers, from which the port budgets count, and the
+insertion delay that the top balances stay put: the stage reads the mean
+arrival at 1.092 ns before the schedule and 1.097 ns after it, the 5 ps
+coming from the load of the new buffers on the tap nets. A tree net that drives a
+buffer is a trunk net, so no SRAM clock pin hangs on a trunk net.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 10 10 10 14 12 12
+
+   * - SRAM
+     - read (ns)
+     - inputs (ns)
+     - target (ns)
+     - offset (ns)
+     - tap
+     - read, signed off
+     - read hold, fast
+   * - ``u_desc.u_bank0``
+     - +0.018
+     - +3.765
+     - 0.182
+     - 0.135
+     - ``clknet_leaf_2_clk``, 2 buffers
+     - +0.180
+     - +1.665
+   * - ``u_desc.u_bank1``
+     - -0.123
+     - +3.715
+     - 0.323
+     - 0.310
+     - ``clknet_1_0__f_clk``, 1 buffer
+     - +0.290
+     - +1.600
+   * - ``u_shape.u_copy0``
+     - -0.156
+     - +1.320
+     - 0.356
+     - 0.371
+     - ``clknet_1_0__f_clk``, 1 buffer
+     - +0.253
+     - +1.620
+   * - ``u_shape.u_copy1``
+     - -0.224
+     - +1.038
+     - 0.424
+     - 0.431
+     - ``clknet_0_clk``, 2 buffers
+     - +0.291
+     - +1.577
+
+The read and input slacks, the target and the offset are those of the clock
+tree stage, on wires estimated from the placement. The last two columns are
+the sign-off's read setup slack at ``slow_1p08V_125C`` and the read hold slack
+at ``fast_1p32V_m40C`` on the routed layout (run g02). The macro's own setup
+and hold at its inputs are read at every corner by ``make
+channel-signoff-scripts`` (``build/g160/epe_channel/checks/sram_clock_*.rpt``).
+
+The merge carry, a one-cycle recurrence with +0.027 ns on the release
+layout at 6.250 ns, keeps +0.598 ns at sign-off once the partition is
+synthesized against the grade's period, so it needs no change of placement
+or RTL.
+
 RTL freeze
 ----------
 
