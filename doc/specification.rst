@@ -284,7 +284,9 @@ capture registers. In the clock tree stage, once the tree is built,
 its data by timing queries and reads both sides of the macro in both modes at
 the slow and fast corners. The target offset is half of the setup slack that
 the macro's inputs keep above its read path, at most what gives the read path
-0.20 ns, and it leaves at least 0.30 ns of hold on the read path. The SRAM's
+0.20 ns, and it leaves at least 0.30 ns of hold on the read path. The hold
+at the macro's inputs only gains from an earlier macro clock, so it bounds
+nothing, and the typical corner lies between the two. The SRAM's
 clock pin is then moved to an earlier net of its own branch of the tree,
 through one or two ``sg13g2_buf_8`` of its own, the first placed at the tap
 point. Every tap and chain length on the branch is timed, and the offset

@@ -185,6 +185,11 @@ Every run checks R1 at its power-up reset, with its outputs known and 0 from
 the second edge. Review findings R6, R9, R11 and R12 concern the layout,
 constraints and timing, which the sign-off checks.
 
+The same runs check both grades. Each grade's sign-off runs them on the RTL
+and on that grade's netlists, and CI runs the function checks of all four
+configurations (``make ci``). The RTL, the testbench and the model are the
+same for both grades.
+
 Figures
 -------
 

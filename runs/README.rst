@@ -274,6 +274,29 @@ in brackets.
      - 0
      - 230,075 (22.0%)
      - r03_release
+   * - g01
+     - release 1.0 layouts, constraints at 6.250 ns
+     - timing only, SRAM reads fail
+     - -0.223
+     - -25.9
+     - +0.115
+     - 0
+     - 0
+     - as c10 and t15
+     - g01_grade_paths
+   * - g02
+     - 160 MHz grade, both levels, SRAM clocks advanced
+     - both levels' sign-off, PASS
+     - +0.180 / +1.047
+     - 0
+     - +0.113 / +0.142
+     - 0
+     - 0
+     - 156,751 (48.9%) partition
+     - g02_grade_signoff
+
+g01 and g02 are runs of the 160 MHz grade, timed at 6.250 ns; where two
+figures stand, the first is the partition's and the second the top's.
 
 From c06 on, the partition is routed. Its WNS and hold are the sign-off's on
 the extracted layout with propagated clocks, the overflow is that of the
@@ -324,3 +347,12 @@ Records of other kinds:
    * - r03_release
      - release 1.0: ``make signoff`` and ``make handoff`` from a clean
        checkout, and the release runs of both levels
+   * - g01_grade_paths
+     - release 1.0 timed at 6.250 ns: the failing and near endpoints by group
+   * - g02_grade_signoff
+     - the 160 MHz grade: SRAM clock schedule, trunk spacing in the ECO stage,
+       both levels signed off
+   * - r04_release
+     - release 1.1: release 1.0 rebuilt unchanged and the 160 MHz grade, from
+       one clean ``make signoff``, with the hand-off and release runs of all
+       four configurations

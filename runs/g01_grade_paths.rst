@@ -48,6 +48,8 @@ Partition
 
 ::
 
+    fail setup/func/slow_1p08V_125C: -0.2225 ns (at least 0), u_shape.u_copy1.u_ram/A_DOUT[32] to
+         u_shape.u_copy1.rdata_q[32]$_SDFF_PP0_/D; 150 of 2468 endpoints miss, by 25.9 ns in all
     figures: period_ns=6.25 setup_slack_ns=-0.2225 hold_slack_ns=0.11527 timed_endpoints=6337
     SIGNOFF FAIL epe_channel-g160 (not signed off): 7 passed; failed: slack
 

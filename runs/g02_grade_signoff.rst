@@ -123,6 +123,9 @@ arrival less the SRAM's::
 Read hold at the fast corner keeps 1.58 ns or more, and the macros' own hold
 at their inputs +0.114 ns or more.
 
+The routed partition of the grade is ``runs/g02_channel_grade.png`` and its
+top ``runs/g02_top_grade.png``.
+
 Thin margin
 -----------
 
