@@ -8,70 +8,82 @@ sends 16 shaped 8-bit samples per clock. The block runs at 140 MHz on IHP
 SG13G2 with an end-of-life derate, as four hardened partitions of one
 channel design (`epe_channel`) under a top (`epe_top`) that decodes in-band
 configuration packets, aligns channel starts and carries the sequencer's
-768-bit sample bus across the spine.
+768-bit sample bus across the spine. A second grade of the same design runs
+at 160 MHz in the 2.56 GS/s generator.
 
 ![routed top, run r03](runs/r03_top_release.png)
 
-The routed top of the release (run r03, layout t15): the four
+The routed top of release 1.0 (run r03, layout t15): the four
 partitions as abstracts (`u_ch0` and `u_ch2` in R0 on the west, `u_ch1` and
 `u_ch3` in MY on the east) and the spine with its port-register bands. The
-routed partition is in `runs/c07_channel_routed.png`.
+routed partition is in `runs/c07_channel_routed.png`, and the 160 MHz grade's
+top and partition in `runs/g02_top_grade.png` and
+`runs/g02_channel_grade.png`.
 
 ## Targets and results
 
-Release 1.0. Both levels give SIGNOFF PASS and pass `signoff run --release`,
-rebuilt with `make signoff` from a clean checkout of commit f7ba7cf (run
-r03). Timing is the sign-off's, on extracted parasitics, with 5% OCV, the
-aging derate (late cells 1.1025) and the uncertainty, setup at
-slow_1p08V_125C and hold at fast_1p32V_m40C. The end-of-life timing and the
-clock trunk report of the release are in run r03.
+Release 1.1 holds two grades of the same RTL. Release 1.0 (140 MHz, 7.142 ns)
+is the block of the 2.24 GS/s generator and is rebuilt unchanged, to the same
+DEF at both levels as release 1.0's run r03. The 160 MHz grade (6.250 ns) is
+the block of the 2.56 GS/s generator, built with `make GRADE=g160` into
+`build/g160` and signed off as `epe_channel-g160` and `epe_top-g160`. All four
+configurations give SIGNOFF PASS and pass `signoff run --release`, rebuilt by
+one `make signoff` from a clean checkout of commit b9e93d1 (run r04). Timing
+is the sign-off's, on extracted parasitics, with 5% OCV, the aging derate
+(late cells 1.1025) and the uncertainty, setup at slow_1p08V_125C and hold at
+fast_1p32V_m40C.
 
-| target | specification | measured | run |
-| --- | --- | --- | --- |
-| setup, end of life | 7.142 ns at slow_1p08V_125C | +0.669 ns partition, +2.220 ns top; flat across the levels +0.669 ns | r03 |
-| hold, end of life | 50 ps uncertainty, fast corner | +0.115 ns partition, +0.136 ns top; flat +0.128 ns | r03 |
-| scan shift mode, `scan_en` timed | 40 ns | from `scan_en`: setup +17.643 ns partition, +14.567 ns top, +14.318 ns flat; hold +0.118 ns flat | r03, c10 |
-| derates as read | 1.1025 late cells, 1.05 late nets, 0.95 early | as specified in every mode and corner of both levels | r03 |
-| clock transition | at most 0.4 ns | 0.174 ns partition, 0.189 ns top (worst pin of the tree, any corner and mode) | r03 |
-| data transition | at most 0.8 ns | met at every pin (sign-off electrical); `scan_en` tree 0.617 ns | r03 |
-| clock trunks | Metal4 and Metal5, double width | 81 partition and 89 top trunk nets at 0.40 um on Metal4 and Metal5, apart from pin access | r03 |
-| port registers | within 2% of the period (0.143 ns) of their mean | 0.080 ns at the top, 0.087 ns in the partition | r03, t12 |
-| throughput | 16 samples per clock per channel | 16 | bench `test=workload,seed=1` |
-| latency | at most 12 cycles, equal on all channels; bus exactly 2 | 10 on all channels; bus 2 | bench, every run |
-| partition utilization | 48% | 48.0% at placement, 48.8% with the tree and repairs | c05, r03 |
-| channels between partitions | at most 30 um | 20.16 um | r03 |
-| static IR drop | 1.5% partition, 0.5% top, 2% in all | 0.046%, 0.168%, 0.214% | r03 |
-| DRC, LVS, antennas | clean | clean at both levels, the kit's extra DRC rules included; strict antenna reading of the merged GDS below 200 | r03, t14 |
-| power, workload | | 15.1 mW per partition, 103.5 mW the whole block | r03 |
-| cells | about 14,000 per partition, 9,000 at the top | 7,423 per partition at synthesis (TAPS 8, the largest allowed), 4,380 at the top | r03, s01 |
-| testbench | self-checking, against the model | 10 of 10 runs pass on the RTL and on both levels' netlists | r03 |
-| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 30 of 30 and 18 of 20 at both levels | ci |
-| scan chains | 4 per partition, 4 in the top, at most 1,000 flops | 20 chains of 281 to 626 flops, all 7,009 flops shifted | v01, r03 |
-| reset, four-state | no output unknown after reset | none, RTL and routed netlists | v02, r03 |
-| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | 23 files from `make handoff`; views within 18 ps of the layout, SPEF equal to the sign-off's | h01, r03 |
+| target | specification | release 1.0, 140 MHz | 160 MHz grade | run |
+| --- | --- | --- | --- | --- |
+| period, mode func | 7.142 ns; 6.250 ns for the grade (its own goal) | 7.142 ns | 6.250 ns | r04 |
+| setup, end of life | met at the slow corner | +0.669 ns partition, +2.220 ns top; flat +0.669 ns | +0.180 ns partition, +1.047 ns top; flat +0.175 ns | r04 |
+| hold, end of life | 50 ps uncertainty, fast corner | +0.115 ns partition, +0.136 ns top; flat +0.128 ns | +0.113 ns partition, +0.142 ns top; flat +0.114 ns | r04 |
+| scan shift mode, `scan_en` timed | 40 ns | flat setup +14.318 ns, hold +0.118 ns from `scan_en` | flat setup +14.415 ns, hold +0.156 ns | r04 |
+| derates as read | 1.1025 late cells, 1.05 late nets, 0.95 early | in every mode and corner of both levels | in every mode and corner of both levels | r04 |
+| clock transition | at most 0.4 ns | 0.174 ns partition, 0.189 ns top | 0.158 ns partition, 0.189 ns top | r04 |
+| data transition | at most 0.8 ns | met at every pin; `scan_en` tree 0.617 ns | met at every pin; `scan_en` tree 0.504 ns | r04 |
+| clock trunks | Metal4 and Metal5, double width; every tree net that drives a buffer is a trunk net | 81 partition and 89 top trunk nets, 0 faults | 75 and 75, 0 faults | r04 |
+| port registers | within 2% of the period of their mean, every mode and corner (own check) | 0.094 ns partition, 0.086 ns top, of 0.143 ns | 0.121 ns partition, 0.065 ns top, of 0.125 ns | r04 |
+| SRAM reads at 6.250 ns | | -0.223 ns on the release layout (g01) | +0.180 ns with the SRAM clocks advanced by 0.135 to 0.431 ns | g01, r04 |
+| throughput | 16 samples per clock per channel | 16 | 16 | bench `test=workload,seed=1` |
+| latency | at most 12 cycles, equal on all channels; bus exactly 2 | 10 on all channels; bus 2 | 10 on all channels; bus 2 | bench, every run |
+| partition utilization | 48% | 48.0% at placement, 48.8% with the tree and repairs | 48.9% with the tree and repairs | r04 |
+| channels between partitions | at most 30 um | 20.16 um | 20.16 um | r04 |
+| static IR drop | 1.5% partition, 0.5% top, 2% in all | 0.046%, 0.168%, 0.214% | 0.048%, 0.180%, 0.228% | r04 |
+| DRC, LVS, antennas | clean | clean at both levels, the kit's extra DRC rules included; strict antenna reading of the merged GDS worst 199.5 | clean, extra DRC rules included; strict antenna reading worst 199.8 | r04 |
+| power, workload | | 15.1 mW per partition, 103.5 mW the block | 16.9 mW per partition, 117.2 mW the block | r04 |
+| cells | about 14,000 per partition, 9,000 at the top | 7,423 per partition at synthesis, 4,380 at the top | 7,404 and 4,385 | r04 |
+| testbench | self-checking, against the model | 10 of 10 runs pass on the RTL and on both levels' netlists | the same on the grade's netlists | r04 |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 30 of 30 and 18 of 20 at both levels | the same | r04, ci |
+| scan chains | 4 per partition, 4 in the top, at most 1,000 flops | 20 chains of 281 to 626 flops, all 7,009 flops shifted | the same | r04 |
+| reset, four-state | no output unknown after reset | none, RTL and routed netlists | none, routed netlists | r04 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels | 23 files in `build/handoff`, the same as release 1.0's; views within 18 ps of the layout, SPEF equal to the sign-off's | 23 files in `build/g160/handoff`; views within 22 ps, SPEF equal to the sign-off's | r04 |
 
 ## How to build and test
 
 The test command is `make ci` (what `.ci/run` calls). It runs the
 sign-off command's lock, design, bench, coverage and mutant checks on both
-levels, the partition flow through scan stitching with the equivalence proof
-of its last netlist, the early sign-off of both levels and the floorplan
-check, in about four minutes.
+levels of both grades, the partition flow through scan stitching with the
+equivalence proof of its last netlist, the early sign-off of both levels and
+the floorplan check, in about six minutes.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS
-(`channel-final`, `channel-abstract`, `top-final`), runs the whole sign-off
-of each level and then the own checks: clock transition and trunk reports of
-both levels, flat timing, channel widths, utilization, the IR split, the
-end-of-life report, the strict antenna reading of the merged GDS, the
-antenna areas of the partition's abstract, the scan shift through every
-chain and the four-state reset runs. It prints a count of passed and failed
-steps. `build/` holds every result and can be a link to a cache folder.
+`make signoff` rebuilds both levels of release 1.0 and then of the 160 MHz
+grade from a clean checkout to GDS, runs the whole sign-off of each level and
+then the own checks: clock transition, SRAM clock and trunk reports of both
+levels, flat timing, channel widths, utilization, the IR split, the
+port-register check, the end-of-life report, the strict antenna reading of
+the merged GDS, the antenna areas of the partition's abstract, the scan shift
+through every chain and the four-state reset runs, and the tests that the
+port-register, trunk and antenna-area checks fail on a bad input. It prints a
+count of passed and failed steps. A make call builds release 1.0 by default
+and the grade with `GRADE=g160`. `build/` holds every result and can be a
+link to a cache folder.
 
 `make handoff` builds the hand-off views of both levels into
-`build/handoff/` with a manifest of sizes and checksums, and
-`make handoff-check` reads each level's ports through its own timing view
-and its hand-off SPEF against the layout. `doc/integration.rst` describes the
-set.
+`build/handoff/` for release 1.0 and `build/g160/handoff/` for the grade,
+each with a manifest of sizes and checksums, and `make handoff-check` reads
+each level's ports through its own timing view and its hand-off SPEF against
+the layout, for both grades. `doc/integration.rst` describes the sets.
 
 The sign-off is the machine's `signoff` command, configured in `signoff/`;
 only SIGNOFF PASS counts as signed off. The team's synthesis,
@@ -91,27 +103,32 @@ step each runs are listed in `tools/README.rst`.
 
 ## Status
 
-Released as 1.0 at commit f7ba7cf (run r03). The commits after it add the
-run records and documents, and move one check that flat timing and the
-hand-off timing shared into a file of its own; both were run again on the
-release build and passed with the same figures.
+Released as 1.1 at commit b9e93d1 (run r04): release 1.0 rebuilt unchanged
+and the 160 MHz grade, both signed off by one `make signoff`. Release 1.0
+remains the commit f7ba7cf (run r03); its DEF at both levels is the same in
+run r04. The commits after b9e93d1 add run records and documents only.
 
-Closed: the specification and interface, the RTL of both levels (frozen),
-the reference model and testbench with coverage and mutants in CI, the
-constraints of both modes (with `scan_en` timed in mode shift) and the
-end-of-life derate script, both levels taken to GDS and signed off by the
-sign-off command with the kit's extra DRC rules, the own checks of
-`make signoff`, and the hand-off views of both levels with their checks.
+Closed: the specification and interface, the RTL of both levels (frozen, and
+the same for both grades), the reference model and testbench with coverage
+and mutants in CI for both grades, the constraints of both modes and grades
+(with `scan_en` timed in mode shift) and the end-of-life derate script, both
+levels of both grades taken to GDS and signed off by the sign-off command
+with the kit's extra DRC rules, the grade's SRAM clock schedule, the own
+checks of `make signoff`, and the hand-off views of both levels of both
+grades with their checks.
 
 Open and not run:
 
 - The kit's density rules fail on the merged top (Metal1 to Metal5 at 9 to
   22% against 35%, Activ at 31% against 35%), since neither level holds
   metal or active fill; the chip's fill step must add it (run t14). They are
-  not part of the sign-off's configuration.
+  not part of the sign-off's configuration. They were not run on the grade.
 - The sign-off's release runs leave out the kit's extra DRC rules above
-  10,000 placed cells; they passed at both levels in `make signoff` of the
-  released commit.
+  10,000 placed cells; they passed at both levels of both grades in
+  `make signoff` of the released commit.
+- The grade's partition port registers lie 0.121 ns from their mean in mode
+  shift at the slow corner, against 0.125 ns: met, with 4 ps to spare
+  (run g02).
 - The flow platform's own LVS target was not run; the sign-off's LVS ran at
   both levels.
 - Static drop is fed at every TopMetal2 strap, not at real bumps or pads.
@@ -123,3 +140,5 @@ Open and not run:
 - The hand-off SDCs give each port budget against a reference register
   chosen at the slow corner, which can lie a few ps from the fast corner's
   mean (`doc/integration.rst`).
+- The testbench never closes an incomplete shape packet with an acting word
+  (`doc/verification.rst`).
