@@ -583,7 +583,11 @@ handoff-check`` covers both grades.
 
 Each level of the grade is its own implementation: it is synthesized against
 the grade's constraints, and its partition clocks each SRAM ahead of the
-registers that capture its data (specification, 160 MHz grade). The grade's
+registers that capture its data (specification, 160 MHz grade). The four
+SRAMs of a partition are advanced by 0.135 to 0.431 ns at the clock tree
+stage. This lies inside the partition and its timing views: the partition's
+port registers keep their place in the tree, and its insertion delay, which
+the top balances against, is that of its registers. The grade's
 timing views therefore differ from release 1.0's, and a top links only the
 views of its own grade. The release 1.0 partition views carry a minimum
 period of 6.476 ns at ``slow_1p08V_125C``, so a top of the grade built on
