@@ -60,6 +60,7 @@ set hold_margin 0.10
 set sram_clock_schedule [expr {[grade] eq "g160"}]
 set sram_clock_buffer sg13g2_buf_8
 set sram_clock_chain_max 2
+set sram_clock_max_fanout 8
 set sram_clock_read_margin 0.20
 set sram_clock_hold_keep 0.30
 

@@ -153,6 +153,14 @@ foreach name $srams {
     set before [clock_arrival $name/A_CLK]
     set best {}
     foreach tap [branch_nets $old_net] {
+        set loads [llength [lmap iterm [$tap getITerms] {
+            if {[$iterm getIoType] ne "INPUT"} continue
+            set iterm
+        }]]
+        if {$loads >= $sram_clock_max_fanout} {
+            puts $report [format "  tap %-24s has %d loads, none more" [$tap getName] $loads]
+            continue
+        }
         for {set count 1} {$count <= $sram_clock_chain_max} {incr count} {
             set created [build_chain sram_$index $tap $clock_pin $count]
             set offset [expr {$before - [clock_arrival $name/A_CLK]}]
