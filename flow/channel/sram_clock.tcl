@@ -9,8 +9,12 @@ set buffer_master [[ord::get_db] findMaster $sram_clock_buffer]
 set report [open $::env(STAGE_DIR)/sram_clock.rpt w]
 
 proc worst_slack {side args} {
+    set paths [find_timing_paths {*}$args -path_delay $side -group_path_count 1]
+    if {![llength $paths]} {
+        error "no $side path [join $args]"
+    }
     set worst 1e9
-    foreach path [find_timing_paths {*}$args -path_delay $side -group_path_count 1] {
+    foreach path $paths {
         set worst [expr {min($worst, [get_property $path slack])}]
     }
     return $worst
@@ -30,14 +34,15 @@ proc pin_location {iterm} {
     return [list $x $y]
 }
 
-# nets of the branch above a clock pin, up to the port or the first clock gate
+# nets of the branch above a clock pin, up to the port, the first clock gate or the first
+# inverter, above which a tap would take the other edge
 proc branch_nets {net} {
     set nets {}
     while {1} {
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} break
         set inst [$driver getInst]
-        if {![regexp {^sg13g2_(buf|inv)_\d+$} [[$inst getMaster] getName]]} break
+        if {![regexp {^sg13g2_buf_\d+$} [[$inst getMaster] getName]]} break
         set net [[$inst findITerm A] getNet]
         lappend nets $net
     }
