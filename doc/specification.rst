@@ -290,7 +290,8 @@ nothing, and the typical corner lies between the two. The SRAM's
 clock pin is then moved to an earlier net of its own branch of the tree,
 through one or two ``sg13g2_buf_8`` of its own, the first placed at the tap
 point. Every tap and chain length on the branch is timed, and the offset
-nearest the target is kept. Only SRAM clock pins move, so the mean clock
+nearest the target is kept. A tap net that already drives eight loads, the
+kit's fanout limit, is passed over. Only SRAM clock pins move, so the mean clock
 arrival at the registers, from which the port budgets count, and the
 insertion delay that the top balances stay put: the stage reads the mean
 arrival at 1.092 ns before the schedule and 1.097 ns after it, the 5 ps

@@ -294,8 +294,18 @@ in brackets.
      - 0
      - 156,751 (48.9%) partition
      - g02_grade_signoff
+   * - g03
+     - as g02, skew bound 0.0875 ns for the grade
+     - partition sign-off, fanout fails; not taken
+     - +0.212
+     - 0
+     - +0.102
+     - 0
+     - 0
+     - not kept
+     - g02_grade_signoff
 
-g01 and g02 are runs of the 160 MHz grade, timed at 6.250 ns; where two
+g01 to g03 are runs of the 160 MHz grade, timed at 6.250 ns; where two
 figures stand, the first is the partition's and the second the top's.
 
 From c06 on, the partition is routed. Its WNS and hold are the sign-off's on

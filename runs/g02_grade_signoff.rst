@@ -134,3 +134,26 @@ The partition's port registers lie 0.121 ns from their mean in mode
 on one leaf arrive at 1.056 to 1.062 ns, the others from 1.09 ns; in release
 1.0 the same group lay 0.094 ns from the mean. The check passes, with 4 ps to
 spare.
+
+g03: a tighter skew bound, not taken
+------------------------------------
+
+To widen that margin, the grade's tree was built with its skew bound scaled
+with the period (0.0875 ns for 0.10). At the clock tree stage the registers'
+arrivals then spread over 0.134 ns instead of 0.153 ns, and the partition's
+port registers lay 0.082 ns from their mean on the sign-off's parasitics
+(``signoff run --only slack,clocks``). The new tree, however, led the
+schedule to hang three SRAM chains on the root net, which then drove ten
+loads, and the whole sign-off failed::
+
+    FAIL  electrical   13 of 19 items passed
+          fail fanout/func/slow_1p08V_125C: 1 pins over; worst clkbuf_0_clk/X 10 (at most 8)
+
+The schedule now passes over a tap net that already drives eight loads. With
+that, the tighter tree left the shape copies either short of their target
+(0.321 ns for 0.415 ns) or tapped on the partition's clock port (0.580 ns),
+which moved the registers' mean arrival by 25 ps (1.021 to 1.047 ns) and took
+the stage's setup slack from +0.209 to +0.136 ns. The bound was left at
+0.10 ns. The guard stays: it does not change the grade's layout, whose root
+net has seven loads before its one tap, and both levels of the grade rebuild
+to the DEF of run r04.
