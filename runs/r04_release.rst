@@ -1,8 +1,12 @@
 r04: release 1.1
 ================
 
-Release 1.1 is commit b9e93d1. A fresh clone of it, with an empty ``build/``
-folder and an empty home folder, ran in turn ``make signoff``, ``make
+Release 1.1 is commit 9d00721. The run below was made first on commit
+b9e93d1 and then again, as run r06, on 9d00721, which adds a fanout guard and
+two stops to the SRAM clock schedule (runs g02 and g03). Both runs gave the
+same final DEF at all four levels, the same verdicts and the same figures.
+A fresh clone, with an empty ``build/`` folder and an empty home folder, ran
+in turn ``make signoff``, ``make
 handoff``, ``make handoff-check test-handoff-check`` and ``signoff run
 --release`` for each of the four configurations, each release run with its
 own ``--out``. ``.ci/run`` ran on another fresh clone of the same commit.
@@ -11,10 +15,13 @@ Release 1.0 rebuilt unchanged
 -----------------------------
 
 The final DEF of both levels of release 1.0 is the same byte for byte as that
-of a fresh build of the release 1.0 commit f7ba7cf (run r03)::
+of a fresh build of the release 1.0 commit f7ba7cf (run r03). The grade's DEF
+is the same in runs r04 and r06::
 
     a1910f111bd00227bbf957398aa80cd9b2b0773c64e149753fd27cf5b69a1148  build/epe_channel/final/epe_channel.def
     ab5dfa7b7a084f04c6950127a457199ded7dc5f6f595cbce5f58692d8ec79715  build/epe_top/final/epe_top.def
+    e67d6e2313b95386f6cfd7b89eef4fe1c9e0856e66498065101ead9f950955cc  build/g160/epe_channel/final/epe_channel.def
+    fd8f1b2ec34fe9700dc1d5635680a52075044a3bc9ab0307bf6745c989570955  build/g160/epe_top/final/epe_top.def
 
 The record check passed on the unchanged rows of ``runs/signoff.csv`` (17 of
 17 items at each level). Every file of release 1.0's hand-off set
@@ -30,7 +37,8 @@ Verdicts
 --------
 
 ``.ci/run`` passed in 6 minutes 28 seconds (``8 passed, 0 failed``).
-``make signoff`` took 45 minutes 7 seconds on 8 threads::
+``make signoff`` took 45 minutes 7 seconds on 8 threads (43 minutes 37
+seconds in run r06)::
 
     SIGNOFF PASS epe_channel: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS epe_top: 31 passed; not applicable: frozen, rebuilt, faults

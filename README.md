@@ -28,7 +28,8 @@ DEF at both levels as release 1.0's run r03. The 160 MHz grade (6.250 ns) is
 the block of the 2.56 GS/s generator, built with `make GRADE=g160` into
 `build/g160` and signed off as `epe_channel-g160` and `epe_top-g160`. All four
 configurations give SIGNOFF PASS and pass `signoff run --release`, rebuilt by
-one `make signoff` from a clean checkout of commit b9e93d1 (run r04). Timing
+one `make signoff` from a clean checkout of commit 9d00721 (runs r04 and
+r06). Timing
 is the sign-off's, on extracted parasitics, with 5% OCV, the aging derate
 (late cells 1.1025) and the uncertainty, setup at slow_1p08V_125C and hold at
 fast_1p32V_m40C.
@@ -103,10 +104,11 @@ step each runs are listed in `tools/README.rst`.
 
 ## Status
 
-Released as 1.1 at commit b9e93d1 (run r04): release 1.0 rebuilt unchanged
-and the 160 MHz grade, both signed off by one `make signoff`. Release 1.0
-remains the commit f7ba7cf (run r03); its DEF at both levels is the same in
-run r04. The commits after b9e93d1 add run records and documents only.
+Released as 1.1 at commit 9d00721 (runs r04 and r06): release 1.0 rebuilt
+unchanged and the 160 MHz grade, both signed off by one `make signoff`.
+Release 1.0 remains the commit f7ba7cf (run r03); its DEF at both levels is
+the same in run r06. The commits after 9d00721 add run records and documents
+only.
 
 Closed: the specification and interface, the RTL of both levels (frozen, and
 the same for both grades), the reference model and testbench with coverage
