@@ -365,4 +365,4 @@ Records of other kinds:
    * - r04_release
      - release 1.1: release 1.0 rebuilt unchanged and the 160 MHz grade, from
        one clean ``make signoff``, with the hand-off and release runs of all
-       four configurations (runs r04 and r06)
+       four configurations (runs r04 and r06), and the rebuild of run r07

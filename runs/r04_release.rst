@@ -66,6 +66,20 @@ A release of over 10,000 placed cells leaves the kit's extra DRC rules out
 cells``). All four levels have more, so the extra rules of the release come from the
 ``make signoff`` runs of the same commit, where they passed at both tops.
 
+Run r07: a rebuild on another machine
+-------------------------------------
+
+Run r07 rebuilt commit 9ee561d, which changes no input of a build after
+9d00721, on a new machine with the sign-off command at version 1.6d and the
+same versions of the four team tools (``make tool-versions``), into an empty
+``build/`` folder. ``make signoff`` took 38 minutes 56 seconds on 8 threads and
+gave ``26 passed, 0 failed``, with the same four ``SIGNOFF PASS`` lines as
+above and the record check at 17 of 17 items at each level. The final DEF of
+all four levels has the same SHA-256 as in runs r04 and r06. ``.ci/run`` on a
+fresh clone of the same commit, with an empty home folder, passed in 5
+minutes 10 seconds (``8 passed, 0 failed``). The hand-off and release runs
+were not repeated in r07.
+
 Main figures
 ------------
 

@@ -108,7 +108,9 @@ Released as 1.1 at commit 9d00721 (runs r04 and r06): release 1.0 rebuilt
 unchanged and the 160 MHz grade, both signed off by one `make signoff`.
 Release 1.0 remains the commit f7ba7cf (run r03); its DEF at both levels is
 the same in run r06. The commits after 9d00721 add run records and documents
-only.
+only. Run r07 rebuilt commit 9ee561d on another machine, with the sign-off
+command at version 1.6d: `make signoff` 26 passed, 0 failed, the same four
+SIGNOFF PASS and the same final DEF at all four levels (`runs/r04_release.rst`).
 
 Closed: the specification and interface, the RTL of both levels (frozen, and
 the same for both grades), the reference model and testbench with coverage
