@@ -34,6 +34,14 @@ if empty:
     print("cells without layout: " + ", ".join(sorted(set(empty))[:20]))
     sys.exit(1)
 
+# the DEF's fill comes in as a cell of its own, which goes flat into the top cell, where
+# the sign-off takes shapes that the database has no cell for
+for instance in list(top.each_inst()):
+    if layout.cell(instance.cell_index).name.endswith("_DEF_FILL"):
+        fill_cell = instance.cell_index
+        instance.flatten()
+        layout.delete_cell(fill_cell)
+
 # no time stamps, so that the same layout always gives the same file
 save_options = pya.SaveLayoutOptions()
 save_options.gds2_write_timestamps = False

@@ -7,9 +7,11 @@ def = "build/epe_top/final/epe_top.def"
 gds = "build/epe_top/final/epe_top.gds"
 
 # the kit's extra rules run on every sign-off of the merged die, in about eight minutes.
-# a release leaves them out above 10,000 cells
+# a release leaves them out above 10,000 cells. the density rules are judged here, on
+# the merged die that the generator takes
 [decks]
 extra_rules = true
+density = true
 
 [[mode]]
 name = "func"

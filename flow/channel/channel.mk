@@ -37,6 +37,7 @@ $(eval $(call channel_stage,11_global_route,$(CHANNEL)/10_clock_tree/10_clock_tr
 $(eval $(call channel_stage,12_detail_route,$(CHANNEL)/11_global_route/11_global_route.odb))
 $(eval $(call channel_stage,13_eco,$(CHANNEL)/12_detail_route/12_detail_route.odb))
 $(eval $(call channel_stage,14_fill,$(CHANNEL)/13_eco/13_eco.odb))
+$(CHANNEL)/14_fill/key: flow/channel/fill.json
 
 # final layout, netlist, constraints and parasitics. the parasitics are extracted from
 # the DEF by OpenROAD's extractor (tools/README.rst gives the reason). the extraction
@@ -61,19 +62,40 @@ $(CHANNEL_HANDOFF) &: $(CHANNEL)/final/key
 	$(foreach corner,$(CHANNEL_CORNERS),python3 scripts/scale_spef.py $(call spef_scale,$(corner)) \
 	    $(@D)/epe_channel.spef $(CHANNEL)/handoff/epe_channel_$(corner).spef;)
 
-# the GDS, streamed from the DEF's own folder, with the cells' and SRAMs' layouts
+# the GDS, streamed from the DEF's own folder with the cells' and SRAMs' layouts, and
+# then given its Activ and GatPoly fill, which the database has no layers for
 CHANNEL_GDS_CELLS := $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
     $(foreach macro,RM_IHPSG13_1P_256x16_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist,$(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/gds/$(macro).gds)
 CHANNEL_LEFS = $(shell echo 'source flow/common/kit.tcl; puts [kit_lefs]' | tclsh)
+STREAM_OPTIONS = -rd tech=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt -rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map
 
-$(CHANNEL)/final/gds.key: $(CHANNEL)/final/epe_channel.def scripts/def_to_gds.py $(CHANNEL_GDS_CELLS) FORCE
+# $(call stream,FOLDER,DEF,GDS,LEFS,CELLS)
+stream = cd $(1) && klayout -zz -r $(abspath scripts/def_to_gds.py) -rd def_file=$(2) -rd gds=$(3) $(STREAM_OPTIONS) \
+    -rd lefs="$(4)" -rd cells="$(5)" > $(3).log 2>&1 || { tail -20 $(3).log; exit 1; }
+
+# $(call device_fill,FOLDER,DEF,GDS IN,GDS OUT,MORE OPTIONS)
+device_fill = cd $(1) && klayout -zz -r $(abspath scripts/device_fill.py) -rd gds_in=$(3) -rd def_file=$(2) -rd gds_out=$(4) \
+    -rd report=$(4).fill.rpt $(5) > $(4).fill.log 2>&1 || { cat $(4).fill.log; exit 1; }; cat $(4).fill.rpt
+
+$(CHANNEL)/final/gds.key: $(CHANNEL)/final/epe_channel.def scripts/def_to_gds.py scripts/device_fill.py \
+    $(CHANNEL_GDS_CELLS) FORCE
 	$(call write_key)
 
 $(CHANNEL)/final/epe_channel.gds: $(CHANNEL)/final/gds.key
-	cd $(@D) && klayout -zz -r $(abspath scripts/def_to_gds.py) -rd def_file=epe_channel.def -rd gds=epe_channel.gds \
-	    -rd tech=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt -rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
-	    -rd lefs="$(CHANNEL_LEFS)" -rd cells="$(CHANNEL_GDS_CELLS)" > gds.log 2>&1 || { tail -20 gds.log; exit 1; }
-	tail -1 $(@D)/gds.log
+	$(call stream,$(@D),epe_channel.def,epe_channel.routed.gds,$(CHANNEL_LEFS),$(CHANNEL_GDS_CELLS))
+	$(call device_fill,$(@D),epe_channel.def,epe_channel.routed.gds,epe_channel.gds)
+
+# the Activ budget on the placed partition, with filler cells in its rows and the fill
+# that the GDS will get
+CHANNEL_ACTIV_BUDGET ?= 35.3
+
+.PHONY: channel-activ-budget
+channel-activ-budget: $(CHANNEL)/9_detail_place/9_detail_place.odb scripts/placed_fill.tcl scripts/device_fill.py
+	mkdir -p $(CHANNEL)/activ_budget
+	LEVEL=channel STAGE_IN=$< DEF=$(CHANNEL)/activ_budget/epe_channel.def \
+	    $(call layout,scripts/placed_fill.tcl,$(CHANNEL)/activ_budget/placed_fill.log)
+	$(call stream,$(CHANNEL)/activ_budget,epe_channel.def,epe_channel.placed.gds,$(CHANNEL_LEFS),$(CHANNEL_GDS_CELLS))
+	$(call device_fill,$(CHANNEL)/activ_budget,epe_channel.def,epe_channel.placed.gds,epe_channel.gds,-rd activ_min=$(CHANNEL_ACTIV_BUDGET))
 
 # timing at placement and on the final layout, one session for each mode and corner
 CHANNEL_TIMING := $(foreach mode,func shift,$(foreach corner,slow fast,$(CHANNEL)/timing_place/$(mode)_$(corner).summary.rpt))

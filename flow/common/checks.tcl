@@ -71,3 +71,27 @@ proc check_supplies {{legal 1}} {
         }
     }
 }
+
+# fill area on each layer, which must not be empty where the rules name the layer
+proc report_fill {} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set die [$block getDieArea]
+    set die_area [expr {double([$die dx]) * [$die dy] / $dbu / $dbu}]
+    set area [dict create]
+    set count [dict create]
+    foreach fill [$block getFills] {
+        set box [$fill getRect]
+        set layer [[$fill getTechLayer] getName]
+        dict incr count $layer
+        set value [expr {double([$box dx]) * [$box dy] / $dbu / $dbu}]
+        dict set area $layer [expr {([dict exists $area $layer] ? [dict get $area $layer] : 0.0) + $value}]
+    }
+    if {[dict size $area] == 0} {
+        error "no fill in [$block getName]"
+    }
+    foreach layer [dict keys $area] {
+        puts [format "fill %-10s %7d shapes %10.0f um2 %6.2f%% of the die" $layer [dict get $count $layer] \
+            [dict get $area $layer] [expr {100.0 * [dict get $area $layer] / $die_area}]]
+    }
+}

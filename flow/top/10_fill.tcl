@@ -17,6 +17,12 @@ foreach region [$block getRegions] {
 filler_placement $fill_cells
 global_connect
 
+# metal fill by the kit's filler rules, kept 1 um from every wire, pin and obstruction
+# (0.5 um on Metal1, which carries no signal wires), more than the clock trunk rule's
+# spacing
+density_fill -rules flow/top/fill.json
+report_fill
+
 check_placement -verbose
 check_supplies
 stage_save

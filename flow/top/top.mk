@@ -44,7 +44,7 @@ $(eval $(call top_stage,6_detail_place,$(TOP)/5_global_place/5_global_place.odb)
 $(eval $(call top_stage,7_clock_tree,$(TOP)/6_detail_place/6_detail_place.odb))
 $(eval $(call top_stage,8_global_route,$(TOP)/7_clock_tree/7_clock_tree.odb,,$(call no_overflow,$(TOP)/8_global_route/8_global_route.log)))
 $(eval $(call top_stage,9_detail_route,$(TOP)/8_global_route/8_global_route.odb))
-$(eval $(call top_stage,10_fill,$(TOP)/9_detail_route/9_detail_route.odb))
+$(eval $(call top_stage,10_fill,$(TOP)/9_detail_route/9_detail_route.odb,flow/top/fill.json))
 
 # final layout and netlist, the parasitics of each corner, extracted from the DEF by
 # OpenROAD's extractor (tools/README.rst gives the reason) and scaled as the sign-off
@@ -78,11 +78,24 @@ TOP_GDS_CELLS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
     $(abspath $(TOP_PARTITION_GDS))
 TOP_LEFS = $(shell echo 'source flow/common/kit.tcl; puts [kit_lefs]' | tclsh) $(abspath $(TOP_PARTITION_VIEWS)/epe_channel.lef)
 
-$(TOP)/final/epe_top.gds: $(TOP)/final/epe_top.def $(TOP_PARTITION_GDS) scripts/def_to_gds.py
-	cd $(@D) && klayout -zz -r $(abspath scripts/def_to_gds.py) -rd def_file=epe_top.def -rd gds=epe_top.gds \
-	    -rd tech=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyt -rd layer_map=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.map \
-	    -rd lefs="$(TOP_LEFS)" -rd cells="$(TOP_GDS_CELLS)" > gds.log 2>&1 || { tail -20 gds.log; exit 1; }
-	tail -1 $(@D)/gds.log
+$(TOP)/final/epe_top.gds: $(TOP)/final/epe_top.def $(TOP_PARTITION_GDS) scripts/def_to_gds.py scripts/device_fill.py
+	$(call stream,$(@D),epe_top.def,epe_top.routed.gds,$(TOP_LEFS),$(TOP_GDS_CELLS))
+	$(call device_fill,$(@D),epe_top.def,epe_top.routed.gds,epe_top.gds)
+	rm $(@D)/epe_top.routed.gds
+
+# the Activ budget of the merged die on the placed top, with filler cells in its rows,
+# the fill that its GDS will get, and the partition's final layout
+TOP_ACTIV_BUDGET ?= 35.5
+TOP_ACTIV_DIR ?= $(TOP)/activ_budget
+
+.PHONY: top-activ-budget
+top-activ-budget: $(TOP)/6_detail_place/6_detail_place.odb $(TOP_PARTITION_GDS) scripts/placed_fill.tcl \
+    scripts/device_fill.py
+	mkdir -p $(TOP_ACTIV_DIR)
+	$(TOP_ENV) LEVEL=top STAGE_IN=$< DEF=$(TOP_ACTIV_DIR)/epe_top.def \
+	    $(call layout,scripts/placed_fill.tcl,$(TOP_ACTIV_DIR)/placed_fill.log)
+	$(call stream,$(TOP_ACTIV_DIR),epe_top.def,epe_top.placed.gds,$(TOP_LEFS),$(TOP_GDS_CELLS))
+	$(call device_fill,$(TOP_ACTIV_DIR),epe_top.def,epe_top.placed.gds,epe_top.gds,-rd activ_min=$(TOP_ACTIV_BUDGET))
 
 # picture of the routed top, drawn from the DEF and scaled to 800 pixels
 $(TOP)/picture/key: flow/top/picture.tcl flow/common/kit.tcl $(TOP_PARTITION_VIEWS)/epe_channel.lef \
