@@ -3,9 +3,11 @@
 
 # the steps of one grade, run for release 1.0 and then, as GRADE:STEP, for each further grade
 GRADES := g160
-GRADE_STEPS := channel-signoff top-final top-signoff top-signoff-scripts port-registers eol-report \
-    top-antenna-strict abstract-antenna scan-shift-channel scan-shift-top xprop-netlist
-SIGNOFF_STEPS := $(GRADE_STEPS) abstract-antenna-bad test-port-registers test-trunk-check xprop-rtl \
+GRADE_STEPS := channel-activ-budget channel-signoff top-activ-budget top-final top-signoff top-signoff-scripts \
+    port-registers eol-report density-report fill-timing top-antenna-strict abstract-antenna scan-shift-channel \
+    scan-shift-top xprop-netlist
+SIGNOFF_STEPS := $(GRADE_STEPS) abstract-antenna-bad test-port-registers test-trunk-check test-density-checks \
+    xprop-rtl \
     $(foreach grade,$(GRADES),$(addprefix $(grade):,$(GRADE_STEPS)))
 
 .PHONY: top-signoff
@@ -34,23 +36,6 @@ eol-report:
 	python3 scripts/eol_report.py $(BUILD)/signoff/epe_channel $(BUILD)/signoff/epe_top --flat $(TOP_CHECKS) \
 	    | tee $(BUILD)/signoff/eol_report.txt
 
-# the kit's density rules on the top's merged layout, which the sign-off's configuration
-# leaves out: a copy of it with them on, run on a snapshot of the layout that a rebuild
-# does not change under the run
-DRC_DENSITY := build/drc_density
-
-.PHONY: top-drc-density
-top-drc-density: top-final
-	rm -rf $(DRC_DENSITY) && mkdir -p $(DRC_DENSITY)/top $(DRC_DENSITY)/channel
-	cp $(TOP)/final/epe_top.gds $(TOP)/final/epe_top.def $(DRC_DENSITY)/top/
-	cp build/epe_channel/final/epe_channel.gds $(DRC_DENSITY)/channel/
-	sed -e 's|^extra_rules = true|&\ndensity = true|' \
-	    -e 's|build/epe_top/final/|$(DRC_DENSITY)/top/|' \
-	    -e 's|build/epe_channel/final/epe_channel.gds|$(DRC_DENSITY)/channel/epe_channel.gds|' \
-	    signoff/epe_top.toml > $(DRC_DENSITY)/epe_top.toml
-	grep -q '^density = true' $(DRC_DENSITY)/epe_top.toml
-	signoff run -j $(TOP_THREADS) $(DRC_DENSITY)/epe_top.toml --only drc --out $(DRC_DENSITY)/out
-
 # the kit's antenna deck on the top's merged layout, read strictly: a diode protects a
 # gate only from the metal level at which it joins the net, so that a driver joined only
 # on a higher metal (as across the partition's edge) protects nothing below. the deck is
@@ -77,3 +62,76 @@ top-antenna-strict: $(TOP)/final/epe_top.gds
 	    > $(ANTENNA_STRICT)/antenna.log 2>&1 || { tail -20 $(ANTENNA_STRICT)/antenna.log; exit 1; }
 	python3 scripts/antenna_report.py $(ANTENNA_STRICT)/antenna.lyrdb $(ANTENNA_MARKED_FROM) $(ANTENNA_LIMIT) 10 \
 	    | tee $(ANTENNA_STRICT)/antenna.rpt
+
+# the fill's capacitance, which the sign-off's extraction passes over: each level is
+# extracted again with its fill as grounded wires, and timed alone, at the top on the
+# partition's views, and flat against the same extraction without fill
+FILL_TIMING_CORNERS := slow_1p08V_125C fast_1p32V_m40C
+FILL_CHANNEL := $(CHANNEL)/fill_timing
+FILL_TOP := $(TOP)/fill_timing
+
+# $(call fill_spef,DEF,EXTRA LEFS,FOLDER,LEVEL)
+fill_spef = DEF=$(1) EXTRA_LEFS="$(2)" SPEF=$(3)/$(4).spef $(OPENROAD) -no_init -exit scripts/fill_parasitics.tcl \
+    > $(3)/extract.log 2>&1 || { tail -20 $(3)/extract.log; exit 1; }; \
+    $(foreach corner,$(FILL_TIMING_CORNERS),python3 scripts/scale_spef.py $(call spef_scale,$(corner)) \
+        $(3)/$(4).spef $(3)/$(4)_$(corner).spef;)
+
+# $(call flat_timing,KIND,CORNER,TOP SPEF,PARTITION SPEF)
+flat_timing = ( CORNER=$${corner%%_*} THREADS=$(TOP_THREADS) REPORT=$(FILL_TOP)/flat_$(1)_$(2).rpt \
+    TOP_NETLIST=$(TOP)/final/epe_top.v TOP_SPEF=$(3) PARTITION_NETLIST=$(CHANNEL)/final/epe_channel.v \
+    PARTITION_SPEF=$(4) $(call layout,scripts/top_flat_timing.tcl,$(FILL_TOP)/flat_$(1)_$(2).log) )
+
+.PHONY: fill-timing
+fill-timing: $(CHANNEL_HANDOFF) $(CHANNEL_FINAL_TIMING) $(TOP_FINAL)
+	rm -rf $(FILL_CHANNEL) $(FILL_TOP) && mkdir -p $(FILL_CHANNEL) $(FILL_TOP)
+	$(call fill_spef,$(CHANNEL)/final/epe_channel.def,,$(FILL_CHANNEL),epe_channel)
+	$(call fill_spef,$(TOP)/final/epe_top.def,$(TOP_PARTITION_VIEWS)/epe_channel.lef,$(FILL_TOP),epe_top)
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        STAGE_DIR=$(FILL_CHANNEL) STAGE_IN=$(CHANNEL)/final/epe_channel.odb MODE=$$mode CORNER=$$corner \
+	            TIMING_SPEF=$(FILL_CHANNEL)/epe_channel_CORNER.spef \
+	            $(call layout,flow/channel/timing.tcl,$(FILL_CHANNEL)/$${mode}_$${corner}.log); \
+	    done; \
+	done
+	for corner in slow fast; do \
+	    $(TOP_ENV) STAGE_DIR=$(FILL_TOP) STAGE_IN=$(TOP)/final/epe_top.odb CORNER=$$corner \
+	        $(call layout,flow/top/final.tcl,$(FILL_TOP)/final_$$corner.log); \
+	done
+	status=0; \
+	for corner in $(FILL_TIMING_CORNERS); do \
+	    $(call flat_timing,nofill,$$corner,$(TOP)/final/epe_top_$$corner.spef,$(CHANNEL)/handoff/epe_channel_$$corner.spef) \
+	        || status=1; \
+	    $(call flat_timing,fill,$$corner,$(FILL_TOP)/epe_top_$$corner.spef,$(FILL_CHANNEL)/epe_channel_$$corner.spef) \
+	        || status=1; \
+	done; \
+	python3 scripts/fill_timing_report.py $(CHANNEL) $(TOP) | tee $(FILL_TOP)/fill_timing.rpt || status=1; \
+	exit $$status
+
+# each layer's density in both levels' GDS. the partition holds no TopMetal2, which
+# belongs to the top, and the top's figures are those that its sign-off judges
+.PHONY: density-report
+density-report: $(CHANNEL)/final/epe_channel.gds $(TOP)/final/epe_top.gds
+	mkdir -p $(CHANNEL_CHECKS) $(TOP_CHECKS)
+	klayout -zz -r scripts/density_report.py -rd gds=$(CHANNEL)/final/epe_channel.gds \
+	    -rd report=$(CHANNEL_CHECKS)/density.rpt -rd not_judged=TopMetal2
+	klayout -zz -r scripts/density_report.py -rd gds=$(TOP)/final/epe_top.gds -rd report=$(TOP_CHECKS)/density.rpt
+
+# the density report on the partition's placed layout, which has no metal fill yet, and
+# the top's Activ budget with the partition's layout before its Activ fill. both must fail
+DENSITY_BAD := $(TESTS_OUT)/density_bad
+
+.PHONY: test-density-checks
+test-density-checks: channel-activ-budget $(CHANNEL)/final/epe_channel.gds
+	rm -rf $(DENSITY_BAD) && mkdir -p $(DENSITY_BAD)
+	status=0; \
+	klayout -zz -r scripts/density_report.py -rd gds=$(CHANNEL)/activ_budget/epe_channel.placed.gds \
+	    -rd report=$(DENSITY_BAD)/density.rpt -rd not_judged=TopMetal2 > $(DENSITY_BAD)/density.log 2>&1 || status=$$?; \
+	test $$status -eq 1 || { echo "test-density-checks: the density report passed a layout without metal fill"; exit 1; }; \
+	grep -E '^Metal2 .* FAIL$$' $(DENSITY_BAD)/density.rpt \
+	    || { echo "test-density-checks: no Metal2 failure in the report"; exit 1; }
+	status=0; \
+	$(MAKE) --no-print-directory top-activ-budget TOP_ACTIV_DIR=$(DENSITY_BAD)/top \
+	    TOP_PARTITION_GDS=$(CHANNEL)/final/epe_channel.routed.gds > $(DENSITY_BAD)/activ_budget.log 2>&1 || status=$$?; \
+	test $$status -ne 0 || { echo "test-density-checks: the Activ budget passed a partition without Activ fill"; exit 1; }; \
+	grep -E '^FAIL: Activ [0-9.]+% against a budget of ' $(DENSITY_BAD)/top/epe_top.gds.fill.rpt \
+	    || { echo "test-density-checks: no Activ budget failure in the report"; exit 1; }

@@ -67,6 +67,7 @@ foreach name $nets {
     set longest_other 0.0
     set longest_taper 0.0
     set gap [expr {10.0 * $rule_spacing}]
+    set gap_owner {}
     set wire [$net getWire]
     if {$wire ne "NULL"} {
         set shapes [odb::dbWireShapeItr]
@@ -81,8 +82,12 @@ foreach name $nets {
                 dict set length $layer_name [expr {[dict get $length $layer_name] + $segment}]
                 if {[dict exists $rule_width $layer_name] && $width >= [dict get $rule_width $layer_name]} {
                     dict set length double [expr {[dict get $length double] + $segment}]
-                    set gap [expr {min($gap, [lindex [nearest_shape $neighbours $name $layer_name [$shape xMin] \
-                        [$shape yMin] [$shape xMax] [$shape yMax] $gap] 0])}]
+                    lassign [nearest_shape $neighbours $name $layer_name [$shape xMin] [$shape yMin] \
+                        [$shape xMax] [$shape yMax] $gap] nearest nearest_name
+                    if {$nearest < $gap} {
+                        set gap $nearest
+                        set gap_owner $nearest_name
+                    }
                 } else {
                     dict set length taper [expr {[dict get $length taper] + $segment}]
                     set longest_taper [expr {max($longest_taper, $segment)}]
@@ -107,7 +112,8 @@ foreach name $nets {
         lappend problems [format "%.1f um in one piece off %s" $longest_other [join $trunk_layers { and }]]
     }
     if {$gap < $rule_spacing} {
-        lappend problems [format "another net %.2f um away" [expr {double($gap) / $dbu}]]
+        lappend problems [format "%s %.2f um away" [expr {$gap_owner eq "(fill)" ? "fill" : "another net"}] \
+            [expr {double($gap) / $dbu}]]
     }
     if {$longest_taper > $taper_max} {
         lappend problems [format "%.1f um in one piece narrower than the rule" $longest_taper]

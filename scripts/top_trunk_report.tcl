@@ -64,6 +64,22 @@ foreach name $nets {
         puts $channel [format "%-28s %-12s %-10s %8.2f %10.2f" $name $rule_name $layer $width [dict get $lengths $key]]
     }
 }
+
+# the rule's spacing from every other net and from the fill
+set rules [lsort -unique [lmap name $nets {
+    set rule [[$block findNet $name] getNonDefaultRule]
+    if {$rule eq "NULL"} continue
+    set rule
+}]]
+foreach rule $rules {
+    foreach fault [trunk_spacing_faults clk $trunk_layers $rule] {
+        lassign $fault name layer other box
+        if {[[$block findNet $name] getNonDefaultRule] ne $rule} continue
+        lappend failed [format "%s is nearer than the rule's spacing to %s on %s at (%s)" $name $other $layer \
+            [join [lmap value $box {format %.2f [expr {$value / double($dbu)}]}] { }]]
+    }
+}
+
 puts $channel ""
 set summary [format "trunk nets: %d, %.1f um on Metal4 and Metal5 at double width, %.1f um of pin access in pieces of at most %.2f um, %d faults" \
     [llength $nets] $wire_total $access_total $pin_access_length [llength $failed]]

@@ -41,3 +41,37 @@ test-trunk-check:
 	    || { echo "test-trunk-check: no top fault for $$pin on $$net"; exit 1; }; \
 	grep -E '^trunk nets: [0-9]+, .*, 1 faults$$' $(TRUNK_CHECK_BAD)/trunk.rpt \
 	    || { echo "test-trunk-check: the top summary shows other than one fault"; exit 1; }
+
+# a square of fill beside the root net's longest trunk wire, at half the rule's spacing.
+# each check must fail on that net alone
+trunk_fill_db = SOURCE_DB=$(1) BAD_DB=$(TRUNK_CHECK_BAD)/$(2)_fill.odb MOVED=$(TRUNK_CHECK_BAD)/$(2)_fill.txt \
+    $(call layout,tests/cases/trunk_fill_bad.tcl,$(TRUNK_CHECK_BAD)/$(2)_fill_bad.log)
+
+.PHONY: test-trunk-fill
+test-trunk-check: test-trunk-fill
+test-trunk-fill:
+	@for file in $(TRUNK_CHANNEL_DB) $(TRUNK_TOP_DB); do test -f $$file || { echo "no file $$file"; exit 1; }; done
+	mkdir -p $(TRUNK_CHECK_BAD)
+	rm -f $(TRUNK_CHECK_BAD)/*_fill*
+	$(call trunk_fill_db,$(TRUNK_CHANNEL_DB),epe_channel)
+	$(call trunk_fill_db,$(TRUNK_TOP_DB),epe_top)
+
+	status=0; \
+	( CHECK_DB=$(TRUNK_CHECK_BAD)/epe_channel_fill.odb REPORT=$(TRUNK_CHECK_BAD)/clock_trunk_fill.rpt \
+	    $(call layout,scripts/check_clock_trunk.tcl,$(TRUNK_CHECK_BAD)/clock_trunk_fill.log) ) || status=$$?; \
+	test $$status -ne 0 || { echo "test-trunk-fill: the partition check passed fill beside a trunk wire"; exit 1; }; \
+	read net < $(TRUNK_CHECK_BAD)/epe_channel_fill.txt; \
+	awk -v net=$$net '$$1 == net && /FAIL fill [0-9.]+ um away/ {print; found = 1} END {exit !found}' \
+	    $(TRUNK_CHECK_BAD)/clock_trunk_fill.rpt || { echo "test-trunk-fill: no partition failure on $$net"; exit 1; }; \
+	tail -n 1 $(TRUNK_CHECK_BAD)/clock_trunk_fill.rpt | grep -E '^clock trunk: [0-9]+ nets, 1 failures; ' \
+	    || { echo "test-trunk-fill: the partition summary shows other than one failure"; exit 1; }
+
+	status=0; \
+	( DB=$(TRUNK_CHECK_BAD)/epe_top_fill.odb REPORT=$(TRUNK_CHECK_BAD)/trunk_fill.rpt \
+	    $(call layout,scripts/top_trunk_report.tcl,$(TRUNK_CHECK_BAD)/trunk_fill.log) ) || status=$$?; \
+	test $$status -ne 0 || { echo "test-trunk-fill: the top check passed fill beside a trunk wire"; exit 1; }; \
+	read net < $(TRUNK_CHECK_BAD)/epe_top_fill.txt; \
+	grep -E -- "^FAIL: $$net is nearer than the rule's spacing to \(fill\) on Metal[45] " $(TRUNK_CHECK_BAD)/trunk_fill.rpt \
+	    || { echo "test-trunk-fill: no top fault for fill beside $$net"; exit 1; }; \
+	grep -E '^trunk nets: [0-9]+, .*, 1 faults$$' $(TRUNK_CHECK_BAD)/trunk_fill.rpt \
+	    || { echo "test-trunk-fill: the top summary shows other than one fault"; exit 1; }

@@ -68,12 +68,21 @@ proc mixed_trunk_nets {port} {
     return $mixed
 }
 
-# wires and supply shapes of every net on the given layers, in buckets of 10 um, for the
-# gap between a trunk wire and its neighbours. via enclosures are left out
+# wires and supply shapes of every net on the given layers, and the metal fill as a net
+# of its own, in buckets of 10 um, for the gap between a trunk wire and its neighbours.
+# via enclosures are left out
 proc layer_shapes {layers} {
     set block [ord::get_db_block]
     set ::shape_bucket [expr {10 * [$block getDbUnitsPerMicron]}]
-    set shapes [dict create]
+    set owners {}
+    set fill {}
+    foreach box [$block getFills] {
+        set rect [$box getRect]
+        if {[[$box getTechLayer] getName] in $layers} {
+            lappend fill [list [[$box getTechLayer] getName] [$rect xMin] [$rect yMin] [$rect xMax] [$rect yMax]]
+        }
+    }
+    lappend owners (fill) $fill
     set shape [odb::dbShape]
     foreach net [$block getNets] {
         set boxes {}
@@ -92,11 +101,15 @@ proc layer_shapes {layers} {
                 lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
             }
         }
+        lappend owners [$net getName] $boxes
+    }
+    set shapes [dict create]
+    foreach {name boxes} $owners {
         foreach box $boxes {
             lassign $box layer x0 y0 x1 y1
             for {set bx [expr {$x0 / $::shape_bucket}]} {$bx <= $x1 / $::shape_bucket} {incr bx} {
                 for {set by [expr {$y0 / $::shape_bucket}]} {$by <= $y1 / $::shape_bucket} {incr by} {
-                    dict lappend shapes "$layer,$bx,$by" [list [$net getName] $x0 $y0 $x1 $y1]
+                    dict lappend shapes "$layer,$bx,$by" [list $name $x0 $y0 $x1 $y1]
                 }
             }
         }
