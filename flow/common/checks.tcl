@@ -1,7 +1,35 @@
-proc check_unconstrained {} {
+# what check_setup finds, less the pins of spare cells: a spare flop's clock is tied low,
+# so it belongs to no clock. a finding left without pins is dropped, and one with fewer
+# is counted again
+proc setup_findings {} {
     with_output_to_variable text {
         check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops
     }
+    set findings {}
+    foreach line [split [string trim $text] \n] {
+        if {[regexp {^\s+(\S+)} $line -> name]} {
+            lset findings end 1 [expr {[lindex $findings end 1] + 1}]
+            if {![string match spare_* $name]} {
+                lset findings end 2 end+1 $line
+            }
+        } elseif {$line ne ""} {
+            lappend findings [list $line 0 {}]
+        }
+    }
+    set kept {}
+    foreach finding $findings {
+        lassign $finding head count items
+        if {$count && ![llength $items]} continue
+        if {$count} {
+            regsub {\d+} $head [llength $items] head
+        }
+        lappend kept $head {*}$items
+    }
+    return [expr {[llength $kept] ? "[join $kept \n]\n" : ""}]
+}
+
+proc check_unconstrained {} {
+    set text [setup_findings]
     puts -nonewline $text
     if {[string trim $text] ne ""} {
         error "check_setup finds unconstrained, unclocked or looped points"

@@ -19,9 +19,7 @@ check_supplies
 # unconstrained endpoints stop the stage, but for scan outputs that a partition drives
 # from a pin without an arc in its view, which stays so until the partition's own
 # chains are stitched; those are listed in unstitched.rpt
-with_output_to_variable text {
-    check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops
-}
+set text [setup_findings]
 puts -nonewline $text
 set lines [split [string trim $text] \n]
 set unstitched {}
