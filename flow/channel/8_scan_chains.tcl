@@ -6,9 +6,10 @@ stage_open {slow fast} $sdc_func
 set_routing_layers -signal $signal_layers
 set block [ord::get_db_block]
 
-# the scan flops with their places after global placement
+# the scan flops with their places after global placement, spares aside
 set flops {}
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} continue
     if {[regexp {^sg13g2_sdfrbpq_\d+$} [[$inst getMaster] getName]]} {
         lassign [$inst getLocation] x y
         lappend flops [list $inst [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]

@@ -10,14 +10,15 @@ repair_timing -setup
 
 # timing-driven placement strings buffers and inverter pairs behind tie cells, whose
 # long nets into unused reset pins break the data transition limit at sign-off. each
-# pin behind such a chain gets a tie cell of its own beside it instead
+# pin behind such a chain gets a tie cell of its own beside it instead. the spare ties
+# are passed over, or the spare inverter and buffer behind them would go as chain cells
 set block [ord::get_db_block]
 set tie_pins {sg13g2_tiehi L_HI sg13g2_tielo L_LO}
 set chain_cells {}
 set chained_pins {}
 foreach tie [$block getInsts] {
     set master [[$tie getMaster] getName]
-    if {![dict exists $tie_pins $master]} continue
+    if {![dict exists $tie_pins $master] || [string match spare_* [$tie getName]]} continue
     set queue [list [list [[$tie findITerm [dict get $tie_pins $master]] getNet] [expr {$master eq "sg13g2_tiehi"}] 0]]
     while {[llength $queue]} {
         set queue [lassign $queue entry]

@@ -110,11 +110,13 @@ proc remove_unloaded {net} {
     }
 }
 
-# the registers' mean clock arrival, which the port budgets count from
+# the registers' mean clock arrival, which the port budgets count from. the spare flops
+# are clocked by a tie cell, so they have no arrival
 proc register_mean_arrival {} {
     estimate_parasitics -placement
     set arrivals [lmap pin [all_registers -clock_pins -edge_triggered] {
-        if {[get_property [get_property $pin instance] is_memory]} continue
+        set cell [get_property $pin instance]
+        if {[get_property $cell is_memory] || [string match spare_* [get_full_name $cell]]} continue
         get_property $pin arrival_max_rise
     }]
     expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}

@@ -4,13 +4,14 @@ top_open
 set block [ord::get_db_block]
 lassign [spine_box] spine_x0 spine_y0 spine_x1 spine_y1
 
-# scan flops named for each register or instance in the list, each of which must have some
+# scan flops named for each register or instance in the list, each of which must have
+# some, spares aside
 proc flops_named {stems} {
     set found {}
     foreach stem $stems {
         set pattern "^[string map {. {[./]}} $stem](\[^A-Za-z0-9_\]|\$)"
         set matched [lmap inst [[ord::get_db_block] getInsts] {
-            if {![regexp $pattern [$inst getName]]} continue
+            if {![regexp $pattern [$inst getName]] || [string match spare_* [$inst getName]]} continue
             if {![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} continue
             set inst
         }]

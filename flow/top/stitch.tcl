@@ -1,7 +1,9 @@
 # the top's chains, each from its scan_in pin on the north edge through one column of
-# the spine's flops, north to south, to its scan_out pin on the south edge
+# the spine's flops, north to south, to its scan_out pin on the south edge. spare flops
+# stay off the chains
 set flops [lmap inst [$block getInsts] {
     if {![string match sg13g2_sdfrbpq_* [[$inst getMaster] getName]]} continue
+    if {[string match spare_* [$inst getName]]} continue
     set box [$inst getBBox]
     list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }]
