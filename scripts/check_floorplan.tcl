@@ -220,6 +220,8 @@ set scan 0
 set unreached 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
+    # spare flops stay off the chains, with their scan enables tied low
+    if {[string match spare_* [$inst getName]]} continue
     if {[regexp {^sg13g2_sdf} $master]} {
         incr scan
         set net [[$inst findITerm SCE] getNet]

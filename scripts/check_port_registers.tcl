@@ -57,13 +57,13 @@ if {$mode eq "func" && abs($period - $::env(PERIOD)) > 1e-6} {
 }
 
 # the level's own edge-triggered registers by their clock pins: no macro, memory or
-# partition, no clock gate
+# partition, no clock gate, and no spare flop, whose clock is tied low
 set registers {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
     set cell [get_property $pin instance]
-    if {[get_property $cell is_macro] || [get_property $cell is_memory]
-        || [get_property $cell is_clock_gate]} continue
     set name [get_full_name $cell]
+    if {[get_property $cell is_macro] || [get_property $cell is_memory]
+        || [get_property $cell is_clock_gate] || [string match spare_* $name]} continue
     if {[dict exists $registers $name]} {
         error "port registers: $name has more than one register clock pin"
     }

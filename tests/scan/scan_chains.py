@@ -226,6 +226,9 @@ def trace(level, limit, scan_in="scan_in", scan_out="scan_out", scan_en="scan_en
     for cell, name, pins in module.instances:
         if cell in level.partitions:
             continue
+        # spare flops stay off the chains, with scan enable and clock tied low
+        if name.startswith("spare_"):
+            continue
         if level.cells[cell]["sequential"]:
             if SCAN_FLOP.match(cell):
                 flops[name] = pins
@@ -364,7 +367,8 @@ def main():
         raise SystemExit(f"{args.netlist}: cells without a view: {' '.join(unknown)}")
     chains, flops, gates = trace(level, args.limit)
     flop_count = flops + len(instances) * (sum(
-        1 for cell, _, _ in partitions[args.partition]["module"].instances if SCAN_FLOP.match(cell))
+        1 for cell, name, _ in partitions[args.partition]["module"].instances
+        if SCAN_FLOP.match(cell) and not name.startswith("spare_"))
         if partitions else 0)
     on_chains = sum(chain["length"] for chain in chains)
     lines.append(f"{args.top} ({args.netlist}): {flops} scan flops, {gates} clock gates"
