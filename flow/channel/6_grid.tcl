@@ -41,6 +41,19 @@ foreach bterm [[ord::get_db_block] getBTerms] {
         }
     }
 }
+
+# spare clusters on the band between the SRAM rows, which the rows span
+source flow/common/spares.tcl
+set boxes [lmap row [[ord::get_db_block] getRows] {$row getBBox}]
+set band [list \
+    [tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] \
+    [tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] \
+    [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]] \
+    [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]]
+set places [concat [spare_grid $band $spare_columns $spare_rows grid] $spare_places]
+spare_clusters $places $spare_cluster_rows $spare_search $::env(STAGE_DIR)/spares.rpt
+global_connect
+
 check_supplies
 
 stage_save

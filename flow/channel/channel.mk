@@ -1,7 +1,7 @@
 CHANNEL ?= $(BUILD)/epe_channel
 CHANNEL_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/epe_channel.json'))['files']))")
 CHANNEL_SETTINGS := flow/common/kit.tcl flow/common/stage.tcl flow/common/checks.tcl flow/common/clock_nets.tcl flow/common/scan.tcl \
-    $(LAYOUT_HOOKS) \
+    flow/common/spares.tcl $(LAYOUT_HOOKS) \
     flow/channel/config.tcl flow/channel/sram_clock.tcl $(CHANNEL_SDC_FUNC) constraints/epe_channel.shift.sdc \
     constraints/eol_derate.tcl
 

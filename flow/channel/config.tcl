@@ -34,6 +34,21 @@ set macro_strap_layer Metal5
 set macro_strap_width 1.6
 set macro_strap_pitch 12.0
 
+# spare cells, fixed before placement: a grid of clusters over the logic band, and four
+# more at the units that a metal-only fix will most likely touch, two of them at the edge
+# extractor. those places are the mean register places of the release layout (run r04)
+set spare_columns 4
+set spare_rows 4
+set spare_places {
+    {u_edge 940 567}
+    {u_edge 940 567}
+    {u_timing 817 533}
+    {u_merge 753 323}
+}
+set spare_cluster_rows 3
+set spare_search 60.0
+set spare_reach 150.0
+
 # placement
 set place_density 0.60
 

@@ -37,6 +37,13 @@ define_pdn_grid -name partitions -macro -cells $partition
 add_pdn_connect -grid partitions -layers [list $strap_layer $top_strap_layer]
 
 pdngen
+
+# spare clusters over the spine's rows
+source flow/common/spares.tcl
+set places [spare_grid [spine_box] $spare_columns $spare_rows grid]
+spare_clusters $places $spare_cluster_rows $spare_search $::env(STAGE_DIR)/spares.rpt
+global_connect
+
 check_supplies
 
 stage_save

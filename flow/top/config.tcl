@@ -31,6 +31,14 @@ set top_strap_pitch 60.0
 set top_strap_offset 20.0
 set rail_via_columns 2
 
+# spare cells, fixed before placement: a grid of clusters over the spine's rows, port
+# bands included
+set spare_columns 3
+set spare_rows 6
+set spare_cluster_rows 3
+set spare_search 60.0
+set spare_reach 200.0
+
 # placement: port registers in bands at the pins, filled to band_density. the control
 # band is filled less, because the bus from the north band crosses it
 set band_density 0.5

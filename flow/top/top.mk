@@ -4,7 +4,7 @@ TOP_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('desig
 TOP_PARTITION_VIEWS ?= $(BUILD)/epe_channel/abstract
 TOP_VIEWS := $(TOP_PARTITION_VIEWS)/epe_channel.lef \
     $(foreach corner,slow_1p08V_125C fast_1p32V_m40C,$(TOP_PARTITION_VIEWS)/epe_channel_$(corner).lib)
-TOP_SETTINGS := flow/common/kit.tcl flow/common/stage.tcl flow/common/checks.tcl flow/common/scan.tcl \
+TOP_SETTINGS := flow/common/kit.tcl flow/common/stage.tcl flow/common/checks.tcl flow/common/scan.tcl flow/common/spares.tcl \
     flow/top/config.tcl flow/top/views.tcl $(TOP_SDC_FUNC) constraints/epe_top.shift.sdc \
     constraints/eol_derate.tcl flow/common/clock_nets.tcl $(LAYOUT_HOOKS) \
     $(TOP_VIEWS)
