@@ -3,7 +3,7 @@
 
 # the steps of one grade, run for release 1.0 and then, as GRADE:STEP, for each further grade
 GRADES := g160
-GRADE_STEPS := channel-signoff top-final top-signoff top-signoff-scripts port-registers eol-report \
+GRADE_STEPS := channel-signoff top-final top-signoff top-signoff-scripts spare-check port-registers eol-report \
     top-antenna-strict abstract-antenna scan-shift-channel scan-shift-top xprop-netlist
 SIGNOFF_STEPS := $(GRADE_STEPS) abstract-antenna-bad test-port-registers test-trunk-check xprop-rtl \
     $(foreach grade,$(GRADES),$(addprefix $(grade):,$(GRADE_STEPS)))
@@ -27,6 +27,24 @@ signoff:
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# the spare cells of both levels' final layouts: their ties and loads, complete clusters
+# within reach of every cell, fixed and dont_touch, and none on a scan chain. the
+# reports are removed first so that a stale one never passes
+# $(call spare_check,DB,LEVEL,REPORT,LOG,LIST): LIST, where given, takes the hand-off list
+spare_check = $(TOP_ENV) CHECK_DB=$(1) LEVEL=$(2) REPORT=$(3) $(if $(5),LIST=$(5)) \
+    $(call layout,scripts/check_spares.tcl,$(4))
+
+.PHONY: spare-check
+spare-check: $(CHANNEL)/final/epe_channel.odb $(TOP)/final/epe_top.odb
+	mkdir -p $(CHANNEL_CHECKS) $(TOP_CHECKS)
+	rm -f $(CHANNEL_CHECKS)/spares.rpt $(TOP_CHECKS)/spares.rpt
+	status=0; \
+	( $(call spare_check,$(CHANNEL)/final/epe_channel.odb,epe_channel,$(CHANNEL_CHECKS)/spares.rpt,$(CHANNEL_CHECKS)/spares.log) ) \
+	    || status=1; \
+	( $(call spare_check,$(TOP)/final/epe_top.odb,epe_top,$(TOP_CHECKS)/spares.rpt,$(TOP_CHECKS)/spares.log) ) || status=1; \
+	grep -h '^spares:' $(CHANNEL_CHECKS)/spares.log $(TOP_CHECKS)/spares.log || status=1; \
+	exit $$status
 
 # the end-of-life timing of both levels as the sign-off read it
 .PHONY: eol-report
