@@ -27,12 +27,27 @@ $(TOP_ABSTRACT) &: $(TOP)/abstract/key
 	        $(call layout,flow/top/abstract.tcl,$(TOP)/abstract/$$corner.log); \
 	done
 
-# what each level hands off: GDS, abstract, timing views, netlist, parasitics and
-# constraints. the top's GDS holds the partition's
+# each level's spare cells, listed by the spare check from its final layout, which must
+# pass for the list to be written
+# $(call spare_list,FOLDER,LEVEL)
+define spare_list
+$(1)/handoff/$(2).spares.key: scripts/check_spares.tcl flow/common/kit.tcl flow/common/spares.tcl \
+    flow/channel/config.tcl flow/top/config.tcl $(1)/final/$(2).odb FORCE
+	$$(call write_key)
+
+$(1)/handoff/$(2).spares.txt: $(1)/handoff/$(2).spares.key
+	$$(call spare_check,$(1)/final/$(2).odb,$(2),$(1)/handoff/$(2).spares.rpt,$(1)/handoff/$(2).spares.log,$$@)
+endef
+
+$(eval $(call spare_list,$(CHANNEL),epe_channel))
+$(eval $(call spare_list,$(TOP),epe_top))
+
+# what each level hands off: GDS, abstract, timing views, netlist, parasitics,
+# constraints and the spare list. the top's GDS holds the partition's
 # $(call handoff_files,FOLDER,LEVEL)
 handoff_files = $(1)/final/$(2).gds $(1)/abstract/$(2).lef $(1)/handoff/$(2).v \
     $(foreach corner,$(HANDOFF_CORNERS),$(1)/abstract/$(2)_$(corner).lib $(1)/handoff/$(2)_$(corner).spef) \
-    $(foreach mode,func shift,$(1)/handoff/$(2).$(mode).sdc)
+    $(foreach mode,func shift,$(1)/handoff/$(2).$(mode).sdc) $(1)/handoff/$(2).spares.txt
 HANDOFF_CHANNEL := $(call handoff_files,$(CHANNEL),epe_channel)
 HANDOFF_TOP := $(call handoff_files,$(TOP),epe_top)
 HANDOFF_NAMES := $(addprefix epe_channel/,$(notdir $(HANDOFF_CHANNEL))) $(addprefix epe_top/,$(notdir $(HANDOFF_TOP))) \
@@ -138,6 +153,14 @@ done; \
 exit $$status
 endef
 
+# the hand-off's spare list against the spares of the level's final layout, listed anew
+# $(call spare_list_check,LIST,DB,LEVEL,FOLDER)
+spare_list_check = mkdir -p $(4) \
+    && ( $(call spare_check,$(2),$(3),$(4)/spares.rpt,$(4)/spares.log,$(4)/spares.txt) ) \
+    && { diff $(4)/spares.txt $(1) > $(4)/spares.diff \
+         || { echo "$(1): not the spares of $(2)"; head -20 $(4)/spares.diff; exit 1; }; } \
+    && echo "$(1): the $$(grep -vc '^\#' $(1)) spares of $(2)"
+
 HANDOFF_VIEW = $(HANDOFF_DIR)/$$level/$${level}_$$corner.lib
 HANDOFF_SPEF = $(HANDOFF_DIR)/$$level/$${level}_$$corner.spef
 
@@ -152,6 +175,10 @@ handoff-check: $(HANDOFF_DIR)/MANIFEST.txt
 	status=0; \
 	( $(call view_check,$(HANDOFF_DIR),$(HANDOFF_CHECK_LEVELS),$(HANDOFF_CHECK_CORNERS),$(HANDOFF_CHECK_MODES),$(HANDOFF_CHECK_DIR),$(HANDOFF_VIEW)) ) || status=1; \
 	( $(call parasitics_check,$(HANDOFF_DIR),$(HANDOFF_CHECK_LEVELS),$(HANDOFF_CHECK_CORNERS),$(HANDOFF_CHECK_MODES),$(HANDOFF_CHECK_DIR),$(HANDOFF_SPEF)) ) || status=1; \
+	( $(call spare_list_check,$(HANDOFF_DIR)/epe_channel/epe_channel.spares.txt,$(CHANNEL)/final/epe_channel.odb,epe_channel,$(HANDOFF_CHECK_DIR)/epe_channel/spares) ) \
+	    || status=1; \
+	( $(call spare_list_check,$(HANDOFF_DIR)/epe_top/epe_top.spares.txt,$(TOP)/final/epe_top.odb,epe_top,$(HANDOFF_CHECK_DIR)/epe_top/spares) ) \
+	    || status=1; \
 	$(if $(GRADE),,$(foreach grade,$(GRADES),$(MAKE) --no-print-directory GRADE=$(grade) handoff-check || status=1;)) \
 	exit $$status
 
