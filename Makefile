@@ -29,6 +29,7 @@ include flow/channel/channel.mk
 include ci.mk
 include tests/tests.mk
 include tests/trunk_check.mk
+include tests/spare_check.mk
 include tests/port_registers.mk
 include signoff.mk
 include handoff.mk

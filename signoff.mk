@@ -5,7 +5,7 @@
 GRADES := g160
 GRADE_STEPS := channel-signoff top-final top-signoff top-signoff-scripts spare-check port-registers eol-report \
     top-antenna-strict abstract-antenna scan-shift-channel scan-shift-top xprop-netlist
-SIGNOFF_STEPS := $(GRADE_STEPS) abstract-antenna-bad test-port-registers test-trunk-check xprop-rtl \
+SIGNOFF_STEPS := $(GRADE_STEPS) abstract-antenna-bad test-port-registers test-trunk-check test-spare-check xprop-rtl \
     $(foreach grade,$(GRADES),$(addprefix $(grade):,$(GRADE_STEPS)))
 
 .PHONY: top-signoff
