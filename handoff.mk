@@ -161,24 +161,33 @@ spare_list_check = mkdir -p $(4) \
          || { echo "$(1): not the spares of $(2)"; head -20 $(4)/spares.diff; exit 1; }; } \
     && echo "$(1): the $$(grep -vc '^\#' $(1)) spares of $(2)"
 
+# both levels' lists
+spare_list_checks = \
+    ( $(call spare_list_check,$(HANDOFF_DIR)/epe_channel/epe_channel.spares.txt,$(CHANNEL)/final/epe_channel.odb,epe_channel,$(HANDOFF_CHECK_DIR)/epe_channel/spares) ) \
+        || status=1; \
+    ( $(call spare_list_check,$(HANDOFF_DIR)/epe_top/epe_top.spares.txt,$(TOP)/final/epe_top.odb,epe_top,$(HANDOFF_CHECK_DIR)/epe_top/spares) ) \
+        || status=1;
+
 HANDOFF_VIEW = $(HANDOFF_DIR)/$$level/$${level}_$$corner.lib
 HANDOFF_SPEF = $(HANDOFF_DIR)/$$level/$${level}_$$corner.spef
 
-.PHONY: handoff-check handoff-view-check handoff-parasitics-check test-handoff-check
+.PHONY: handoff-check handoff-view-check handoff-parasitics-check handoff-spare-check test-handoff-check
 handoff-view-check: $(HANDOFF_DIR)/MANIFEST.txt
 	$(call view_check,$(HANDOFF_DIR),$(HANDOFF_CHECK_LEVELS),$(HANDOFF_CHECK_CORNERS),$(HANDOFF_CHECK_MODES),$(HANDOFF_CHECK_DIR),$(HANDOFF_VIEW))
 
 handoff-parasitics-check: $(HANDOFF_DIR)/MANIFEST.txt
 	$(call parasitics_check,$(HANDOFF_DIR),$(HANDOFF_CHECK_LEVELS),$(HANDOFF_CHECK_CORNERS),$(HANDOFF_CHECK_MODES),$(HANDOFF_CHECK_DIR),$(HANDOFF_SPEF))
 
+handoff-spare-check: $(HANDOFF_DIR)/MANIFEST.txt
+	status=0; \
+	$(spare_list_checks) \
+	exit $$status
+
 handoff-check: $(HANDOFF_DIR)/MANIFEST.txt
 	status=0; \
 	( $(call view_check,$(HANDOFF_DIR),$(HANDOFF_CHECK_LEVELS),$(HANDOFF_CHECK_CORNERS),$(HANDOFF_CHECK_MODES),$(HANDOFF_CHECK_DIR),$(HANDOFF_VIEW)) ) || status=1; \
 	( $(call parasitics_check,$(HANDOFF_DIR),$(HANDOFF_CHECK_LEVELS),$(HANDOFF_CHECK_CORNERS),$(HANDOFF_CHECK_MODES),$(HANDOFF_CHECK_DIR),$(HANDOFF_SPEF)) ) || status=1; \
-	( $(call spare_list_check,$(HANDOFF_DIR)/epe_channel/epe_channel.spares.txt,$(CHANNEL)/final/epe_channel.odb,epe_channel,$(HANDOFF_CHECK_DIR)/epe_channel/spares) ) \
-	    || status=1; \
-	( $(call spare_list_check,$(HANDOFF_DIR)/epe_top/epe_top.spares.txt,$(TOP)/final/epe_top.odb,epe_top,$(HANDOFF_CHECK_DIR)/epe_top/spares) ) \
-	    || status=1; \
+	$(spare_list_checks) \
 	$(if $(GRADE),,$(foreach grade,$(GRADES),$(MAKE) --no-print-directory GRADE=$(grade) handoff-check || status=1;)) \
 	exit $$status
 
