@@ -54,6 +54,9 @@ of ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, and
      - both
      - constraints of each mode as the flow timed the routed level, for the
        netlist with its SPEF
+   * - ``LEVEL/LEVEL.spares.txt``
+     - both
+     - spare cells of the level (`Spare list`_)
    * - ``eol_derate.tcl``
      - both
      - end-of-life derate script (`End-of-life derate`_)
@@ -117,11 +120,40 @@ from that corner's mean, and a budget read there counts from the pin rather
 than from the mean. Because the reference pin lies inside the level, these
 files apply to the netlist with its SPEF and not to the Liberty view.
 
+Spare list
+~~~~~~~~~~
+
+``LEVEL.spares.txt`` lists every spare cell of the level's final layout, one
+line each in name order, after a header line that begins with ``#``. The
+clusters are described in the specification (Spare cells). The list is
+written by the spare check (``scripts/check_spares.tcl``), and only if that
+check passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - column
+     - content
+   * - instance
+     - ``spare_CC_ROLE``
+   * - cell
+     - master, such as ``sg13g2_nand2_1``
+   * - x_um, y_um
+     - lower-left corner of the placed cell in the level's frame, in um
+   * - orientation
+     - ``R0`` or ``MX``, that of its row
+   * - cluster
+     - ``CC``
+   * - tie_nets
+     - the tie nets on the cell's inputs, or the net that a tie cell drives,
+       separated by commas
+
 Checks of the hand-off
 ~~~~~~~~~~~~~~~~~~~~~~
 
 ``make handoff-check`` times the hand-off of both levels in both modes,
-setup at the slow corner and hold at the fast corner, and runs two checks.
+setup at the slow corner and hold at the fast corner, and runs three checks.
 Each can also be run alone. The reports lie in
 ``build/handoff_check/LEVEL/CORNER/``.
 
@@ -141,6 +173,10 @@ Each can also be run alone. The reports lie in
        hand-off SPEF and on the sign-off's extraction
        (``build/signoff/LEVEL/parasitics/``)
      - 10 ps worst slack, 50 ps TNS
+   * - ``handoff-spare-check``
+     - the spare list against a list written anew from the level's final
+       layout
+     - none, every line equal
 
 For the view check, the full layout is timed first (the top with the
 partition's views) and each port's arrival and required times are written
@@ -153,11 +189,13 @@ sees no shielding by the wire's resistance and is slower than on the layout,
 by 20 ps on the top's ``scan_in`` ports (0.19 pF). The timing session stops
 if a driver with loads has no parasitics.
 
-``make test-handoff-check`` shows that both checks fail on a wrong input. It
-times the partition at the fast corner in mode ``func``. The view check must
-pass the fast view and fail the slow one, and the parasitics check must pass
-the sign-off's fast parasitics and fail its slow ones, whose capacitance is
-1.12/0.88 times as large.
+``make test-handoff-check`` shows that the view and parasitics checks fail on
+a wrong input. It times the partition at the fast corner in mode ``func``. The
+view check must pass the fast view and fail the slow one, and the parasitics
+check must pass the sign-off's fast parasitics and fail its slow ones, whose
+capacitance is 1.12/0.88 times as large. ``make test-spare-check`` shows the
+same for the spare list check, which must pass the partition's list and fail
+it without its last line.
 
 End-of-life derate
 ------------------
@@ -656,6 +694,9 @@ Checked, for both grades:
 - the clock arrival at every port register of both levels, within 2% of the
   period of their mean in every mode and corner (``make port-registers``,
   and ``make test-port-registers`` for a failing case),
+- the spare clusters of both levels: ties, open outputs, complete clusters
+  within reach of every cell, fixed and ``dont_touch``, none on a scan chain
+  (``make spare-check``, and ``make test-spare-check`` for failing cases),
 - the strict antenna reading on the merged top GDS
   (``make top-antenna-strict``),
 - the kit's extra DRC rules at the top (``extra_rules`` in

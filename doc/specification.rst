@@ -250,6 +250,88 @@ top balances its north and south port registers as one group, within 2% of
 the period of their mean at every corner, and the partitions' insertion delay
 does not enter the budgets.
 
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells, so that a later fix can be made in
+the metal layers alone. Every cluster holds the same cells, all of them cells
+that the design already uses. Each logic cell has a ``sg13g2_tielo`` of its
+own that holds all of its inputs low on a net of its own, and one
+``sg13g2_tiehi`` holds the reset of both flops inactive. Every output is
+left open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 10 64
+
+   * - cell
+     - count
+     - role
+   * - ``sg13g2_sdfrbpq_1``
+     - 2
+     - ``flop0``, ``flop1``: ``D``, ``SCD``, ``SCE`` and ``CLK`` tied low
+   * - ``sg13g2_nand2_1``, ``sg13g2_nor2_1``
+     - 2 each
+     - ``nand0``, ``nand1``, ``nor0``, ``nor1``
+   * - ``sg13g2_and2_1``, ``sg13g2_or2_1``, ``sg13g2_xor2_1``,
+       ``sg13g2_mux2_1``, ``sg13g2_a22oi_1``, ``sg13g2_inv_1``,
+       ``sg13g2_buf_4``
+     - 1 each
+     - ``and``, ``or``, ``xor``, ``mux``, ``aoi``, ``inv``, ``buf``
+   * - ``sg13g2_tielo``
+     - 13
+     - ``tie_ROLE``, beside the logic cell of that role
+   * - ``sg13g2_tiehi``
+     - 1
+     - ``tiehi``, on both flops' ``RESET_B``
+
+A cell is named ``spare_CC_ROLE``, with ``CC`` the cluster's two-digit
+number. The tie nets are ``spare_CC_ROLE_tied`` and, for the resets,
+``spare_CC_reset_tied``. A cluster is 89.76 um of cells (339.3 um2), laid in
+three rows of about 31 um with the widest cells spread over the rows.
+
+The clusters are placed at the end of the power-grid stage, before any other
+cell, at the settings ``spare_*`` of ``flow/channel/config.tcl`` and
+``flow/top/config.tcl`` (``flow/common/spares.tcl``). They are FIXED, and
+every spare and tie net is ``dont_touch``, so that no repair, ECO or fill
+sizes, moves or removes them. A place that a macro, a blockage or another
+cluster takes moves to the nearest free place within 60 um, and the stage's
+``spares.rpt`` gives the distance.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - level
+     - places
+     - reach
+   * - partition
+     - a 4 x 4 grid over the band between the SRAM rows (1,059.84 x 491.4
+       um, the extent of the rows), and four clusters at the mean register
+       places of the release layout: two at the edge extractor (940, 567),
+       one at the timing unit (817, 533) and one at the merge (753, 323) um.
+       20 clusters
+     - every cell within 150 um of a cluster's centre. The farthest point
+       of a grid cell from its centre is 146.0 um (half the diagonal of
+       264.96 x 122.85 um)
+   * - top
+     - a 3 x 6 grid over the spine's rows (679.68 x 1,549.8 um), port bands
+       included. 18 clusters
+     - every cell within 200 um. Half the diagonal of a grid cell (226.56 x
+       258.3 um) is 171.8 um
+
+A fix near the edge extractor of about 4 flops and 20 to 40 gates is
+expected. Four clusters lie within 130 um of its registers' mean place (the
+two at it, the grid cluster at (927, 562) and the one at the timing unit),
+with 8 flops and 44 logic cells in all.
+
+The spare flops are scan flops, since the scan swap runs before the
+power-grid stage, but they stay out of the scan chains. Their clock is tied
+low, so a four-state simulation leaves them unknown, and they drive nothing.
+The scan stitching, the partition's tie repair, the SRAM clock schedule's
+register mean and the own checks that count flops or clock arrivals pass
+over cells named ``spare_*``.
+
 End of life
 -----------
 
