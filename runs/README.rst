@@ -366,3 +366,6 @@ Records of other kinds:
      - release 1.1: release 1.0 rebuilt unchanged and the 160 MHz grade, from
        one clean ``make signoff``, with the hand-off and release runs of all
        four configurations (runs r04 and r06), and the rebuild of run r07
+   * - e01_spares
+     - spare clusters at both levels of both grades: places, reach, timing
+       before and after, and the partition's sign-off

@@ -72,19 +72,22 @@ the floorplan check, in about six minutes.
 grade from a clean checkout to GDS, runs the whole sign-off of each level and
 then the own checks: clock transition, SRAM clock and trunk reports of both
 levels, flat timing, channel widths, utilization, the IR split, the
-port-register check, the end-of-life report, the strict antenna reading of
-the merged GDS, the antenna areas of the partition's abstract, the scan shift
-through every chain and the four-state reset runs, and the tests that the
-port-register, trunk and antenna-area checks fail on a bad input. It prints a
+port-register check, the spare cells of both levels, the end-of-life report,
+the strict antenna reading of the merged GDS, the antenna areas of the
+partition's abstract, the scan shift through every chain and the four-state
+reset runs, and the tests that the port-register, trunk, spare and
+antenna-area checks fail on a bad input. It prints a
 count of passed and failed steps. A make call builds release 1.0 by default
 and the grade with `GRADE=g160`. `build/` holds every result and can be a
 link to a cache folder.
 
 `make handoff` builds the hand-off views of both levels into
 `build/handoff/` for release 1.0 and `build/g160/handoff/` for the grade,
-each with a manifest of sizes and checksums, and `make handoff-check` reads
-each level's ports through its own timing view and its hand-off SPEF against
-the layout, for both grades. `doc/integration.rst` describes the sets.
+each with a manifest of sizes and checksums and a list of each level's spare
+cells, and `make handoff-check` reads each level's ports through its own
+timing view and its hand-off SPEF against the layout and compares the spare
+lists with the layouts, for both grades. `doc/integration.rst` describes the
+sets.
 
 The sign-off is the machine's `signoff` command, configured in `signoff/`;
 only SIGNOFF PASS counts as signed off. The team's synthesis,
@@ -93,7 +96,8 @@ step each runs are listed in `tools/README.rst`.
 
 ## Documents
 
-- `doc/specification.rst`: the implementation plan, floorplan and clocking.
+- `doc/specification.rst`: the implementation plan, floorplan, clocking and
+  spare cells.
 - `doc/interface.rst`: ports, packets, tables, runs, reset and concurrent
   requests.
 - `doc/integration.rst`: the hand-off views, the derate script, the
@@ -112,6 +116,13 @@ only. Run r07 rebuilt commit 9ee561d on another machine, with the sign-off
 command at version 1.6d: `make signoff` 26 passed, 0 failed, the same four
 SIGNOFF PASS and the same final DEF at all four levels (`runs/r04_release.rst`).
 
+The commits after 3f1aaaa add spare cells to both levels of both grades (run
+e01), so the layouts are no longer those of release 1.1. Every cell lies
+within 146 um of a cluster in the partition and 172 um at the top. The flows,
+their equivalence proofs, the own checks, the scan shift and the four-state
+runs pass on both grades. The partition's sign-off passes every check but
+`record`, on a cell area 4.5% above the recorded one.
+
 Closed: the specification and interface, the RTL of both levels (frozen, and
 the same for both grades), the reference model and testbench with coverage
 and mutants in CI for both grades, the constraints of both modes and grades
@@ -122,6 +133,12 @@ checks of `make signoff`, and the hand-off views of both levels of both
 grades with their checks.
 
 Open and not run:
+
+- The sign-off with the spares was run on the 140 MHz partition alone. The
+  top and the grade's levels are not signed off with them, and
+  `runs/signoff.csv` keeps the figures of release 1.1, so every
+  configuration's `record` check fails on the cell area until its sign-off
+  is run with `--record` (run e01).
 
 - The kit's density rules fail on the merged top (Metal1 to Metal5 at 9 to
   22% against 35%, Activ at 31% against 35%), since neither level holds
