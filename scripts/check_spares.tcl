@@ -34,11 +34,10 @@ proc centre {box} {
 }
 
 # the roles of a cluster and the master of each
-set roles {tiehi sg13g2_tiehi}
+set roles [list tiehi $spare_high]
 foreach {role master} $spare_mix {
     lappend roles $role $master tie_$role $spare_low
 }
-dict set roles tiehi $spare_high
 
 # cluster number and role of a spare, or nothing for a name of another form
 proc parse_spare {name} {
