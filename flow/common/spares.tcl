@@ -273,3 +273,47 @@ proc spare_grid {box columns rows label} {
     }
     return $places
 }
+
+# the spare flops taken out of the block, each with its master, place and nets, to be
+# put back by spare_flops_restore. dont_touch is lifted from them and their nets first,
+# because odb refuses to change a pin of either
+proc spare_flops_remove {} {
+    set block [ord::get_db_block]
+    set saved {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^spare_\d+_flop\d+$} [$inst getName]]} continue
+        set pins {}
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND}} continue
+            $net setDoNotTouch 0
+            lappend pins [[$iterm getMTerm] getName] [$net getName]
+        }
+        lappend saved [list [$inst getName] [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $pins]
+        $inst setDoNotTouch 0
+        odb::dbInst_destroy $inst
+    }
+    return $saved
+}
+
+proc spare_flops_restore {saved} {
+    set block [ord::get_db_block]
+    foreach entry $saved {
+        lassign $entry name master location orient pins
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+        $inst setOrient $orient
+        $inst setLocation {*}$location
+        $inst setPlacementStatus FIRM
+        foreach {pin net_name} $pins {
+            [$inst findITerm $pin] connect [$block findNet $net_name]
+        }
+    }
+    foreach entry $saved {
+        lassign $entry name master location orient pins
+        foreach {pin net_name} $pins {
+            [$block findNet $net_name] setDoNotTouch 1
+        }
+        [$block findInst $name] setDoNotTouch 1
+    }
+    puts "spares: [llength $saved] spare flops back in place"
+}

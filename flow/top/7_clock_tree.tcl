@@ -1,5 +1,6 @@
 source flow/top/views.tcl
 source flow/common/clock_nets.tcl
+source flow/common/spares.tcl
 
 top_open_modes
 estimate_parasitics -placement
@@ -44,10 +45,16 @@ detailed_placement
 # decoders and the four partitions' clk pins. the partitions' timing views carry their
 # insertion delay, which the tree balances against the registers of the top. leaf
 # clusters stay within the kit's fanout limit of 8, and the skew bound keeps the
-# north and south port registers together
+# north and south port registers together.
+# while any register is off the clock, the tree builder keeps its new buffers out of the
+# port bands' groups, which left the band trees 300 um from their registers and their
+# clock transition at 166 ps at the typical corner. the spare flops are taken out for
+# the tree and put back at their fixed places
+set spare_flops [spare_flops_remove]
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
     -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
     -max_skew $clock_max_skew -apply_ndr none
+spare_flops_restore $spare_flops
 report_cts
 
 # the root buffer moves under the clk pin, into the north band, so that the port net is
