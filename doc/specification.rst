@@ -330,7 +330,10 @@ power-grid stage, but they stay out of the scan chains. Their clock is tied
 low, so a four-state simulation leaves them unknown, and they drive nothing.
 The scan stitching, the partition's tie repair, the SRAM clock schedule's
 register mean and the own checks that count flops or clock arrivals pass
-over cells named ``spare_*``.
+over cells named ``spare_*``. The top's clock tree stage takes the spare
+flops out while the tree is built and puts them back at their places, since
+the tree builder otherwise keeps its buffers out of the port bands (run
+e01).
 
 End of life
 -----------

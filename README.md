@@ -120,8 +120,10 @@ The commits after 3f1aaaa add spare cells to both levels of both grades (run
 e01), so the layouts are no longer those of release 1.1. Every cell lies
 within 146 um of a cluster in the partition and 172 um at the top. The flows,
 their equivalence proofs, the own checks, the scan shift and the four-state
-runs pass on both grades. The partition's sign-off passes every check but
-`record`, on a cell area 4.5% above the recorded one.
+runs pass on both grades. The 140 MHz partition's sign-off passes every check
+but `record`, on a cell area 4.5% above the recorded one, and the timing,
+clock, electrical, constraint, placement and equivalence checks of the
+sign-off pass on the other three configurations.
 
 Closed: the specification and interface, the RTL of both levels (frozen, and
 the same for both grades), the reference model and testbench with coverage
@@ -134,8 +136,8 @@ grades with their checks.
 
 Open and not run:
 
-- The sign-off with the spares was run on the 140 MHz partition alone. The
-  top and the grade's levels are not signed off with them, and
+- The whole sign-off with the spares was run on the 140 MHz partition alone.
+  The top and the grade's levels are not signed off with them, and
   `runs/signoff.csv` keeps the figures of release 1.1, so every
   configuration's `record` check fails on the cell area until its sign-off
   is run with `--record` (run e01).
