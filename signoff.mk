@@ -1,6 +1,10 @@
 # the whole sign-off: every level from its sources to GDS, the sign-off command
 # on each, and the own checks that it does not make
 
+# SIGNOFF_ARGS=--record renews each configuration's rows of runs/signoff.csv
+SIGNOFF_ARGS ?=
+export SIGNOFF_ARGS
+
 # the steps of one grade, run for release 1.0 and then, as GRADE:STEP, for each further grade
 GRADES := g160
 GRADE_STEPS := channel-activ-budget channel-signoff top-activ-budget top-final top-signoff top-signoff-scripts \
@@ -12,7 +16,7 @@ SIGNOFF_STEPS := $(GRADE_STEPS) abstract-antenna-bad test-port-registers test-tr
 
 .PHONY: top-signoff
 top-signoff: top-final
-	signoff run -j $(THREADS) signoff/epe_top$(GRADE_SUFFIX).toml --out $(BUILD)/signoff/epe_top
+	signoff run -j $(THREADS) signoff/epe_top$(GRADE_SUFFIX).toml --out $(BUILD)/signoff/epe_top $(SIGNOFF_ARGS)
 
 .PHONY: signoff
 signoff:

@@ -218,7 +218,7 @@ channel-abstract: $(CHANNEL_VIEWS)
 
 # the whole sign-off of the partition, after the views and the own checks
 channel-signoff: channel-final channel-abstract channel-signoff-scripts
-	signoff run -j $(THREADS) signoff/epe_channel$(GRADE_SUFFIX).toml --out $(BUILD)/signoff/epe_channel
+	signoff run -j $(THREADS) signoff/epe_channel$(GRADE_SUFFIX).toml --out $(BUILD)/signoff/epe_channel $(SIGNOFF_ARGS)
 
 FLOORPLAN_STAGE ?= 8_scan_chains
 check-floorplan: $(CHANNEL)/$(FLOORPLAN_STAGE)/$(FLOORPLAN_STAGE).odb
