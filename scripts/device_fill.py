@@ -84,8 +84,12 @@ activ_layer = layout.layer(1, 22)
 gatpoly_layer = layout.layer(5, 22)
 
 
+tile_cells = []
+
+
 def tile(region, layer, width, height, space, name):
     cell = layout.create_cell(name)
+    tile_cells.append(cell.cell_index())
     box = pya.Box(0, 0, um(width), um(height))
     cell.shapes(layer).insert(box)
     left = pya.Region()
@@ -113,10 +117,11 @@ gatpoly_fill.insert(pya.RecursiveShapeIterator(layout, filler, gatpoly_layer))
 # flat boxes in the top cell, and no cell left behind
 top.shapes(activ_layer).insert(activ_fill)
 top.shapes(gatpoly_layer).insert(gatpoly_fill)
-child_names = [layout.cell(index).name for index in filler.each_child_cell()]
 filler.delete()
-for name in child_names:
-    layout.cell(name).delete()
+for index in tile_cells:
+    layout.delete_cell(index)
+if len(list(layout.top_cells())) != 1:
+    sys.exit("more than one top cell: %s" % ", ".join(cell.name for cell in layout.top_cells()))
 
 
 def density(layers):
