@@ -288,3 +288,72 @@ sign-off reports of release 1.0 (run r03).
      - ``make port-registers`` for both grades in ``make signoff``, and
        ``make test-port-registers``, which slows one port register's clock
        and expects the check to fail on it.
+
+Base revision B
+---------------
+
+The plan's section on base revision B was reviewed against the requirements,
+the layout and reports of release 1.1 and the kit's density deck. The spares'
+effect on utilization, the partition's cluster count, the tied spare pins in
+the constraint and crossing checks and the abstract's obstructions over the
+fill were worked through and are not faults.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 26 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - B1
+     - Activ has no room: the rows are full of cells and filler cells, fill
+       may not put a device layer over a cell, and outside the cells, macros
+       and halos little area is free. Activ stays at 32.6% in the partition
+       and 30.7% on the merged die against 35%, so AFil.g fails at both
+       grades.
+     - high
+     - Each level has an Activ budget in the specification (Activ budget)
+       and fills the area without rows: the SRAM halos and the gap between
+       the SRAMs in a partition, the die margins, channels and spine halo at
+       the top. Filler cells carry Activ in their tap strips, so gaps in
+       rows would gain nothing. The budget is checked on the placed layout.
+     - ``make channel-activ-budget`` and ``top-activ-budget`` for both
+       grades, ``make test-density-checks`` (the top's budget fails with a
+       partition without Activ fill), and the density rules of both top
+       configurations.
+   * - B2
+     - TopMetal density cannot pass as planned: the partition's GDS has no
+       TopMetal2 and 8.7% TopMetal1, the abstract obstructs TopMetal1 over
+       the partitions, and TopMetal fill covers at most about half of an
+       area, so TopMetal1 on the merged die stays near 23.5% even with every
+       free area of the top filled.
+     - high
+     - The partition fills TopMetal1 between its straps, the top fills
+       TopMetal2 over the whole die and TopMetal1 outside the partitions.
+       Density is judged in the top configurations on the merged die, and
+       the partition configurations leave it out with the reason.
+     - The density rules of both top configurations, and ``make
+       density-report`` of both levels.
+   * - B3
+     - A top with 7 or 8 clusters cannot keep a cluster within 150 um of
+       every cell of the 678 by 1,546 um spine, so the reach check fails at
+       the top and a fix in most of the spine has no spare in reach.
+     - medium
+     - Spares are sized by reach: 150 um in the partition (at least 16
+       clusters) and 200 um at the top (at least 18, 3 columns by 6 rows).
+     - ``make spare-check`` at both levels of both grades, and ``make
+       test-spare-check``, which moves a spare input onto a logic net, loads a
+       spare output and removes a cell from a cluster, and expects the check
+       to fail on each.
+   * - B4
+     - In the frozen check of the planned metal-only ECO, an exception that
+       names the spares matches no change, since a spare neither moves nor
+       changes type when its pins are rewired, and the check fails on an
+       exception that matches nothing.
+     - low
+     - The ECO's frozen table keeps base layers, pins, pin order and outline
+       and names no spare in its exceptions. The ECO's own report names the
+       spares that it uses.
+     - The ECO's configurations of release 1.3, not yet written.

@@ -149,6 +149,28 @@ check passes.
      - the tie nets on the cell's inputs, or the net that a tie cell drives,
        separated by commas
 
+Spares and fill
+~~~~~~~~~~~~~~~
+
+The spare clusters lie on a 4 x 4 grid over the partition's logic band, with
+four more near the edge extractor, the timing unit and the merge, and on a 3
+x 6 grid over the top's spine (specification, Spare cells). A metal-only
+change uses a spare by cutting the spare's input pin from its tie net and
+joining it to the new net. The tie cell stays where it is, holding the other
+pins of its net, and the spare's output is wired to its new loads. A spare
+flop needs its ``CLK`` joined to a leaf net of the clock tree and its
+``RESET_B`` to the level's registered reset. Spares that are left unused keep their
+ties.
+
+Both levels hold fill on every layer that the kit's density rules name
+(specification, Fill). The GDS of each level holds its metal, Activ and
+GatPoly fill, and the top's GDS holds the partitions' with their own. The
+partition's abstract obstructs Metal1 to TopMetal1 over its whole outline,
+which covers its fill. The top's TopMetal2 fill crosses the partitions, which
+hold no TopMetal2. The hand-off parasitics and timing views leave the fill
+out, as the sign-off's extraction does. ``make fill-timing`` gives the slack
+with the fill taken as grounded wires.
+
 Checks of the hand-off
 ~~~~~~~~~~~~~~~~~~~~~~
 
@@ -700,15 +722,17 @@ Checked, for both grades:
 - the strict antenna reading on the merged top GDS
   (``make top-antenna-strict``),
 - the kit's extra DRC rules at the top (``extra_rules`` in
-  ``signoff/epe_top.toml``).
+  ``signoff/epe_top.toml``),
+- the kit's density rules on the merged die (``density`` in the top's
+  configurations), each layer's density in both levels' GDS (``make
+  density-report``), and the Activ budget of each placed level (``make
+  channel-activ-budget``, ``top-activ-budget``, and ``make
+  test-density-checks`` for failing cases),
+- the slack of both levels and of the flat die with the fill's capacitance
+  (``make fill-timing``).
 
 Not checked:
 
-- the kit's density rules, which the sign-off's configuration leaves out.
-  ``make top-drc-density`` runs them on a copy of it, and they fail because
-  neither level holds metal or active fill (Metal1 to Metal5 at 9 to 22%
-  against 35%, TopMetal1 at 13% against 25%, Activ at 31% against 35%, in
-  run t13). The chip's fill step must bring every layer to its minimum,
 - static drop from real bumps or pads,
 - the flow platform's own LVS target, which was not run. The sign-off's own
   LVS ran at both levels.

@@ -335,6 +335,105 @@ flops out while the tree is built and puts them back at their places, since
 the tree builder otherwise keeps its buffers out of the port bands (run
 e01).
 
+Fill
+----
+
+The kit's density rules are judged on the merged die, which the generator
+takes: Activ at least 35%, GatPoly 15%, Metal1 to Metal5 35% and TopMetal1 and
+TopMetal2 25% of the die each, at most 55%, 60% and 70%, and Activ and Metal1
+to Metal5 at least 25% in any window of 800 x 800 um. Both levels are filled
+on every one of these layers except where noted below. The partition holds
+no TopMetal2, which belongs to the top, so a partition alone can never meet
+that minimum. The partition's configurations therefore leave the density rules
+out, and ``make density-report`` lists each layer's density in its GDS.
+
+Metal fill is placed in each level's fill stage, after the filler cells, from
+the rules in ``flow/channel/fill.json`` and ``flow/top/fill.json``. It is a
+layout object of the database, so the router's checks, the GDS and the
+partition's abstract all hold it. Activ and GatPoly fill is added to each
+level's GDS as it is streamed (``scripts/device_fill.py``), since the database
+has no device layers, and lies in the top cell outside the layout extent of
+every cell, SRAM and partition.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 26 28 28
+
+   * - layer
+     - where
+     - shapes
+     - kept from
+   * - Metal1 to Metal5
+     - partition; top outside the partitions
+     - squares of 5, 3, 2 and 1 um, 0.6 um apart
+     - 1 um from every wire, pin and obstruction, 0.5 um on Metal1
+   * - TopMetal1
+     - partition between its straps; top outside the partitions
+     - squares of 10 and 5 um, 3.05 um apart
+     - 3.05 um from TopMetal1
+   * - TopMetal2
+     - top, over the whole die
+     - squares of 10 and 5 um, 3.05 um apart
+     - 3.05 um from TopMetal2
+   * - Activ
+     - both levels, outside every cell
+     - squares of 5, 3.4, 2, 1.4 and 1 um, 0.45 um apart
+     - 0.42 um from Activ, 1.1 um from GatPoly and contacts, 1 um from NWell
+       edges
+   * - GatPoly
+     - where the Activ fill leaves room
+     - bars of 5 x 1.4, 2 x 1 and 1 x 0.7 um, 0.8 um apart
+     - 1.1 um from Activ, Activ fill, GatPoly, contacts and implants
+
+These sizes lie within the kit's filler rules (metal fill 1 to 5 um wide and
+0.42 um from metal, top metal fill 5 to 10 um wide and 3 um apart, Activ fill
+1 to 5 um wide and 0.42 um apart). Fill on Metal4 and Metal5 keeps 1 um from
+the clock trunk nets, more than the trunk rule's 0.42 um, and both trunk checks
+count fill as a neighbour.
+
+Activ budget
+~~~~~~~~~~~~
+
+Filler cells carry Activ in their substrate and well tap strips (37% of a
+``sg13g2_fill_8``), so rows of filler cells are already near the minimum.
+Leaving gaps in a row would not help: a gap in one row holds fill only about
+1.5 um high between the neighbouring rows' contacts and NWell, no more Activ
+than the filler cell it replaces. The Activ that each level lacks is placed in
+the area that holds no rows. A level's budget is checked on its placed layout,
+with filler cells in its rows and the Activ fill that its GDS will get
+(``make channel-activ-budget``, ``make top-activ-budget``), and the top's on
+the merged die with the partition's final layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 36 16 16 16
+
+   * - level
+     - room for Activ fill
+     - Activ fill
+     - Activ
+     - budget
+   * - partition
+     - the SRAM halos and the gap between the two SRAMs of a row
+     - PART_FILL um2
+     - PART_ACTIV% of the partition
+     - 35.3%
+   * - top
+     - the die margins, the channels between the partitions and the spine's
+       halo
+     - TOP_FILL um2
+     - TOP_ACTIV% of the merged die
+     - 35.5%
+
+Timing with fill
+~~~~~~~~~~~~~~~~
+
+The sign-off's extraction passes over fill. ``make fill-timing`` therefore
+extracts each level again with every fill shape as a grounded wire, which
+bounds the capacitance of the floating fill from above, and times each level
+alone, the top on the partition's views, and the die flat, against the same
+extraction without fill. The figures are in the README and in the run record.
+
 End of life
 -----------
 
