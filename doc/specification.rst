@@ -363,10 +363,14 @@ every cell, SRAM and partition.
      - where
      - shapes
      - kept from
-   * - Metal1 to Metal5
+   * - Metal1, Metal3, Metal5
      - partition; top outside the partitions
      - squares of 5, 3, 2 and 1 um, 0.6 um apart
      - 1 um from every wire, pin and obstruction, 0.5 um on Metal1
+   * - Metal2, Metal4
+     - partition; top outside the partitions
+     - squares of 5, 3, 2 and 1 um, 0.42 um apart
+     - 0.42 um from every wire, pin and obstruction
    * - TopMetal1
      - partition between its straps; top outside the partitions
      - squares of 10 and 5 um, 3.05 um apart
@@ -387,9 +391,12 @@ every cell, SRAM and partition.
 
 These sizes lie within the kit's filler rules (metal fill 1 to 5 um wide and
 0.42 um from metal, top metal fill 5 to 10 um wide and 3 um apart, Activ fill
-1 to 5 um wide and 0.42 um apart). Fill on Metal4 and Metal5 keeps 1 um from
-the clock trunk nets, more than the trunk rule's 0.42 um, and both trunk checks
-count fill as a neighbour.
+1 to 5 um wide and 0.42 um apart). The spine's sample bus runs north to south
+on Metal2 and Metal4 on every other track, 0.76 um apart, which leaves no room
+for fill at 1 um. With the rules' own 0.42 um on those two layers, each window
+of 800 um over the spine reaches the minimum of 25% on Metal2. Fill keeps at
+least the clock trunk rule's 0.42 um from the trunk nets on Metal4 and 1 um on
+Metal5, and both trunk checks count fill as a neighbour.
 
 Activ budget
 ~~~~~~~~~~~~

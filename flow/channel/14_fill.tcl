@@ -9,9 +9,10 @@ stage_open {slow} $sdc_func
 filler_placement $fill_cells
 global_connect
 
-# metal fill by the kit's filler rules, kept 1 um from every wire, pin and obstruction
-# (0.5 um on Metal1, which carries no signal wires), more than the clock trunk rule's
-# spacing
+# metal fill by the kit's filler rules. on Metal2 and Metal4, where the spine's bus
+# takes every other track, it keeps only the rules' 0.42 um from other metal, which is
+# the clock trunk rule's spacing too, so that the 800 um windows over the spine reach
+# their minimum
 density_fill -rules flow/channel/fill.json
 report_fill
 
