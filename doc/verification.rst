@@ -190,6 +190,11 @@ and on that grade's netlists, and CI runs the function checks of all four
 configurations (``make ci``). The RTL, the testbench and the model are the
 same for both grades.
 
+The netlists of release 1.2 hold the spare cells (specification, Spare cells),
+and every run on a netlist, the scan shift and the four-state reset runs take
+them in. The spare flops stay unknown in a four-state run, since their clock
+is tied low, and they drive nothing, so no output sees them.
+
 Figures
 -------
 
