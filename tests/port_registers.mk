@@ -28,13 +28,14 @@ port-registers:
 
 # the check must fail on a bad input, and for the skew alone: a copy of the release
 # partition's slow parasitics in which every resistance of the leaf clock net at the
-# register that drives sh_err is 400 times higher, which puts that register's clock
-# 0.36 ns late, 0.30 ns from the port registers' mean in mode func. a SPEF copy keeps
-# every driver annotated, where extra clock buffers in a netlist copy would have no wires
+# register that drives sh_err is 4000 times higher, which puts that register's clock
+# 1.8 ns from the port registers' mean in mode func (the leaf of release 1.2 is short,
+# and 400 times left it 0.087 ns from the mean). a SPEF copy keeps every driver
+# annotated, where extra clock buffers in a netlist copy would have no wires
 PORT_BAD_SIGNOFF ?= build/signoff/epe_channel
 PORT_BAD_OUT ?= build/tests/port_registers_bad
 PORT_BAD_REGISTER := u_merge.out_error_q$$_SDFF_PP0_
-PORT_BAD_FACTOR := 400
+PORT_BAD_FACTOR := 4000
 
 test-port-registers:
 	@for file in $(PORT_BAD_SIGNOFF)/layout/final.v $(PORT_BAD_SIGNOFF)/parasitics/slow_1p08V_125C.spef; do \
