@@ -8,7 +8,7 @@ TOP_SETTINGS := flow/common/kit.tcl flow/common/stage.tcl flow/common/checks.tcl
     flow/top/config.tcl flow/top/views.tcl $(TOP_SDC_FUNC) constraints/epe_top.shift.sdc \
     constraints/eol_derate.tcl flow/common/clock_nets.tcl $(LAYOUT_HOOKS) \
     $(TOP_VIEWS)
-TOP_ENV = THREADS=$(TOP_THREADS) PARTITION_VIEWS=$(TOP_PARTITION_VIEWS)
+TOP_ENV = THREADS=$(TOP_THREADS) PARTITION_VIEWS=$(TOP_PARTITION_VIEWS) ANTENNA_NETS=$(TOP)/9_detail_route/antenna_nets.txt
 
 # synthesis, with the partitions as black boxes
 TOP_NETLIST := $(TOP)/1_synth/epe_top.v
@@ -44,7 +44,16 @@ $(eval $(call top_stage,6_detail_place,$(TOP)/5_global_place/5_global_place.odb)
 $(eval $(call top_stage,7_clock_tree,$(TOP)/6_detail_place/6_detail_place.odb))
 $(eval $(call top_stage,8_global_route,$(TOP)/7_clock_tree/7_clock_tree.odb,,$(call no_overflow,$(TOP)/8_global_route/8_global_route.log)))
 $(eval $(call top_stage,9_detail_route,$(TOP)/8_global_route/8_global_route.odb))
-$(eval $(call top_stage,10_fill,$(TOP)/9_detail_route/9_detail_route.odb,flow/top/fill.json))
+
+# nets of the routed top that break an antenna rule as OpenROAD's check, which the
+# sign-off runs, reads them, for diodes in the fill stage
+$(TOP)/9_detail_route/antenna_nets.txt: $(TOP)/9_detail_route/9_detail_route.def scripts/antenna_nets.tcl
+	DEF=$< EXTRA_LEFS=$(TOP_PARTITION_VIEWS)/epe_channel.lef REPORT=$(@D)/antenna_signoff.rpt NETS=$@ \
+	    $(OPENROAD) -no_init -exit scripts/antenna_nets.tcl > $(@D)/antenna_nets.log 2>&1 \
+	    || { tail -20 $(@D)/antenna_nets.log; exit 1; }
+	tail -1 $(@D)/antenna_nets.log
+
+$(eval $(call top_stage,10_fill,$(TOP)/9_detail_route/9_detail_route.odb,flow/top/fill.json $(TOP)/9_detail_route/antenna_nets.txt))
 
 # final layout and netlist, the parasitics of each corner, extracted from the DEF by
 # OpenROAD's extractor (tools/README.rst gives the reason) and scaled as the sign-off
