@@ -484,9 +484,9 @@ point. Every tap and chain length on the branch is timed, and the offset
 nearest the target is kept. A tap net that already drives eight loads, the
 kit's fanout limit, is passed over. Only SRAM clock pins move, so the mean clock
 arrival at the registers, from which the port budgets count, and the
-insertion delay that the top balances stay put: the stage reads the mean
-arrival at 1.092 ns before the schedule and 1.097 ns after it, the 5 ps
-coming from the load of the new buffers on the tap nets. A tree net that drives a
+insertion delay that the top balances stay put: the stage of release 1.2 reads
+the mean arrival at 1.083 ns before the schedule and 1.089 ns after it, the
+6 ps coming from the load of the new buffers on the tap nets. A tree net that drives a
 buffer is a trunk net, so no SRAM clock pin hangs on a trunk net.
 
 .. list-table::
@@ -499,47 +499,49 @@ buffer is a trunk net, so no SRAM clock pin hangs on a trunk net.
      - target (ns)
      - offset (ns)
      - tap
-     - read, signed off
+     - read, routed
      - read hold, fast
    * - ``u_desc.u_bank0``
-     - +0.018
-     - +3.765
-     - 0.182
-     - 0.135
-     - ``clknet_leaf_2_clk``, 2 buffers
-     - +0.180
-     - +1.665
+     - +0.010
+     - +3.472
+     - 0.190
+     - 0.180
+     - ``clknet_leaf_2_clk``, 1 buffer
+     - +0.206
+     - +1.625
    * - ``u_desc.u_bank1``
-     - -0.123
-     - +3.715
-     - 0.323
-     - 0.310
-     - ``clknet_1_0__f_clk``, 1 buffer
-     - +0.290
-     - +1.600
+     - -0.106
+     - +3.755
+     - 0.306
+     - 0.327
+     - ``clknet_leaf_0_clk``, 1 buffer
+     - +0.246
+     - +1.588
    * - ``u_shape.u_copy0``
-     - -0.156
-     - +1.320
-     - 0.356
-     - 0.371
-     - ``clknet_1_0__f_clk``, 1 buffer
-     - +0.253
-     - +1.620
+     - -0.205
+     - +1.748
+     - 0.405
+     - 0.397
+     - ``clknet_leaf_0_clk``, 1 buffer
+     - +0.207
+     - +1.627
    * - ``u_shape.u_copy1``
-     - -0.224
-     - +1.038
-     - 0.424
-     - 0.431
+     - -0.290
+     - +1.331
+     - 0.490
+     - 0.491
      - ``clknet_0_clk``, 2 buffers
-     - +0.291
-     - +1.577
+     - +0.269
+     - +1.601
 
 The read and input slacks, the target and the offset are those of the clock
-tree stage, on wires estimated from the placement. The last two columns are
-the sign-off's read setup slack at ``slow_1p08V_125C`` and the read hold slack
-at ``fast_1p32V_m40C`` on the routed layout (run g02). The macro's own setup
-and hold at its inputs are read at every corner by ``make
-channel-signoff-scripts`` (``build/g160/epe_channel/checks/sram_clock_*.rpt``).
+tree stage of release 1.2, on wires estimated from the placement. The last
+two columns are the read setup slack at ``slow_1p08V_125C`` and the read hold
+slack at ``fast_1p32V_m40C`` on the routed layout's parasitics, from ``make
+channel-signoff-scripts`` (``build/g160/epe_channel/checks/sram_clock_*.rpt``),
+which also reads the macro's own setup and hold at its inputs at every corner
+(run e02). The schedule of release 1.1 gave offsets of 0.135 to 0.431 ns on
+its own tree (run g02).
 
 The merge carry, a one-cycle recurrence with +0.027 ns on the release
 layout at 6.250 ns, keeps +0.598 ns at sign-off once the partition is
