@@ -41,6 +41,42 @@ if {$sram_clock_schedule} {
     report_clock_skew -digits 3
 }
 
+# in mode shift every register is a port register, so a leaf that the tree left far
+# ahead of the registers' mean gets one buffer more, and its nets above become trunk nets
+if {$leaf_trim_fraction > 0} {
+    set block [ord::get_db_block]
+    estimate_parasitics -placement
+    set limit [expr {$leaf_trim_fraction * 0.02 * [get_property [get_clocks clk] period]}]
+    set arrivals {}
+    foreach pin [all_registers -clock_pins -edge_triggered] {
+        set cell [get_property $pin instance]
+        if {[get_property $cell is_memory] || [string match spare_* [get_full_name $cell]]} continue
+        lappend arrivals [list $pin [get_property $pin arrival_max_rise]]
+    }
+    set mean [expr {[tcl::mathop::+ {*}[lmap entry $arrivals {lindex $entry 1}]] / [llength $arrivals]}]
+    set early {}
+    foreach entry $arrivals {
+        lassign $entry pin arrival
+        if {$arrival < $mean - $limit} {
+            set net [get_nets -of_objects $pin]
+            dict set early [get_full_name $net] $net
+        }
+    }
+    set index 0
+    dict for {name net} $early {
+        insert_buffer -buffer_cell $leaf_trim_buffer -load_pins [get_pins -of_objects $net -filter "direction == input"] \
+            -buffer_name leaf_trim_$index -net_name leaf_trim_net_$index
+        incr index
+    }
+    foreach net [trunk_nets clk] {
+        if {[[$block findNet $net] getNonDefaultRule] eq "NULL"} {
+            assign_ndr -ndr $eol::trunk_rule -net $net
+        }
+    }
+    puts [format "leaf trim: mean arrival %.3f ns, %d leaves more than %.3f ns ahead of it buffered" \
+        $mean [dict size $early] $limit]
+}
+
 # setup first, then hold in both modes and at both corners, with the margin that the
 # SRAM inputs need
 repair_timing -setup

@@ -79,6 +79,12 @@ set sram_clock_max_fanout 8
 set sram_clock_read_margin 0.20
 set sram_clock_hold_keep 0.30
 
+# the grade's port registers must lie within 2% of its shorter period of their mean, and
+# in mode shift that is every register: leaves more than 60% of that ahead of the mean get
+# one more buffer
+set leaf_trim_fraction [expr {[grade] eq "g160" ? 0.6 : 0}]
+set leaf_trim_buffer sg13g2_buf_2
+
 # routing capacity held back on each layer for global routing
 set route_adjustments {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 set antenna_diode sg13g2_antennanp
