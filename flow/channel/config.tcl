@@ -80,9 +80,9 @@ set sram_clock_read_margin 0.20
 set sram_clock_hold_keep 0.30
 
 # the grade's port registers must lie within 2% of its shorter period of their mean, and
-# in mode shift that is every register: leaves more than 60% of that ahead of the mean get
-# one more buffer
-set leaf_trim_fraction [expr {[grade] eq "g160" ? 0.6 : 0}]
+# in mode shift that is every register: leaves more than 40% of that ahead of the mean at
+# the clock tree stage get one more buffer, since routing spread them by up to 65 ps more
+set leaf_trim_fraction [expr {[grade] eq "g160" ? 0.4 : 0}]
 set leaf_trim_buffer sg13g2_buf_2
 
 # routing capacity held back on each layer for global routing
