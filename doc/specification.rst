@@ -543,6 +543,15 @@ which also reads the macro's own setup and hold at its inputs at every corner
 (run e02). The schedule of release 1.1 gave offsets of 0.135 to 0.431 ns on
 its own tree (run g02).
 
+In mode ``shift`` every register of the partition is a port register, so the
+whole tree must lie within 2% of the period of its mean, 0.125 ns at the
+grade's period. After the schedule, the clock tree stage gives each leaf
+whose registers lie more than 40% of that (0.050 ns) ahead of the mean one
+``sg13g2_buf_2`` more, and the nets above those buffers become trunk nets.
+Without it the tree of release 1.2 left six registers 0.131 to 0.138 ns ahead
+of the mean at the slow corner. Fifteen leaves get the buffer, and the worst
+register then lies 0.070 ns from the mean (run r08).
+
 The merge carry, a one-cycle recurrence with +0.027 ns on the release
 layout at 6.250 ns, keeps +0.598 ns at sign-off once the partition is
 synthesized against the grade's period, so it needs no change of placement

@@ -369,3 +369,11 @@ Records of other kinds:
    * - e01_spares
      - spare clusters at both levels of both grades: places, reach, timing
        before and after, and the partition's sign-off
+   * - e02_fill
+     - fill of both levels: density of the merged die before and after, the
+       filler-rule and window failures on the way, the Activ budget and the
+       slack with fill
+   * - r08_release
+     - release 1.2, base revision B of both grades: ``make signoff`` from a
+       clean checkout with the record renewed, the antenna diodes of the 160
+       MHz top, the hand-off and the release runs of all four configurations

@@ -11,30 +11,71 @@ configuration packets, aligns channel starts and carries the sequencer's
 768-bit sample bus across the spine. A second grade of the same design runs
 at 160 MHz in the 2.56 GS/s generator.
 
-![routed top, run r03](runs/r03_top_release.png)
+![routed top, run r08](runs/r08_top_release.png)
 
-The routed top of release 1.0 (run r03, layout t15): the four
-partitions as abstracts (`u_ch0` and `u_ch2` in R0 on the west, `u_ch1` and
-`u_ch3` in MY on the east) and the spine with its port-register bands. The
-routed partition is in `runs/c07_channel_routed.png`, and the 160 MHz grade's
-top and partition in `runs/g02_top_grade.png` and
-`runs/g02_channel_grade.png`.
+The routed top of release 1.2 at 140 MHz (run r08): the four partitions as
+abstracts (`u_ch0` and `u_ch2` in R0 on the west, `u_ch1` and `u_ch3` in MY on
+the east) and the spine with its port-register bands, filled. The routed
+partition is in `runs/r08_channel_release.png`; release 1.0's top is in
+`runs/r03_top_release.png`.
 
 ## Targets and results
 
-Release 1.1 holds two grades of the same RTL. Release 1.0 (140 MHz, 7.142 ns)
-is the block of the 2.24 GS/s generator and is rebuilt unchanged, to the same
-DEF at both levels as release 1.0's run r03. The 160 MHz grade (6.250 ns) is
-the block of the 2.56 GS/s generator, built with `make GRADE=g160` into
-`build/g160` and signed off as `epe_channel-g160` and `epe_top-g160`. All four
-configurations give SIGNOFF PASS and pass `signoff run --release`, rebuilt by
-one `make signoff` from a clean checkout of commit 9d00721 (runs r04 and
-r06). Timing
-is the sign-off's, on extracted parasitics, with 5% OCV, the aging derate
-(late cells 1.1025) and the uncertainty, setup at slow_1p08V_125C and hold at
-fast_1p32V_m40C.
+Release 1.2 is base revision B of both grades: the RTL, ports, floorplan,
+outlines, pins, layers and constraints of release 1.1, with clusters of spare
+cells in the base layers of both levels and fill on every layer that the
+kit's density rules name. Release 1.0 (140 MHz, 7.142 ns) is the block of the
+2.24 GS/s generator, and the 160 MHz grade (6.250 ns) that of the 2.56 GS/s
+generator, built with `make GRADE=g160` into `build/g160`. Both are signed off
+under the same four configuration names as before (`epe_channel`, `epe_top`,
+`epe_channel-g160`, `epe_top-g160`): all four give SIGNOFF PASS from
+`make signoff` of a clean checkout of commit 54bfe6a, which renewed their
+rows of `runs/signoff.csv`, and pass `signoff run --release` (run r08). One
+own check misses: the 160 MHz top's registers lie 0.193 ns from their mean in
+mode shift at the slow corner, against 0.125 ns (Status).
+Timing is the sign-off's, on extracted parasitics, with 5% OCV, the aging
+derate (late cells 1.1025) and the uncertainty, setup at slow_1p08V_125C and
+hold at fast_1p32V_m40C. The sign-off's extraction passes over fill, so the
+slack with fill is given apart, from `make fill-timing`.
 
-| target | specification | release 1.0, 140 MHz | 160 MHz grade | run |
+| target | specification | 140 MHz | 160 MHz grade | run |
+| --- | --- | --- | --- | --- |
+| period, mode func | 7.142 ns; 6.250 ns for the grade (its own goal) | 7.142 ns | 6.250 ns | r08 |
+| setup, end of life | met at the slow corner | +0.660 ns partition, +2.353 ns top; flat +0.660 ns | +0.209 ns partition, +1.252 ns top; flat +0.207 ns | r08 |
+| hold, end of life | 50 ps uncertainty, fast corner | +0.129 ns partition, +0.131 ns top; flat +0.129 ns | +0.102 ns partition, +0.087 ns top; flat +0.102 ns | r08 |
+| scan shift mode, `scan_en` timed | 40 ns | flat setup +14.439 ns, hold +0.261 ns from `scan_en` | flat setup +13.207 ns, hold +0.169 ns from `scan_en` | r08 |
+| derates as read | 1.1025 late cells, 1.05 late nets, 0.95 early | in every mode and corner of both levels | in every mode and corner of both levels | r08 |
+| clock transition | at most 0.4 ns | 0.189 ns partition, 0.198 ns top | 0.186 ns partition, 0.259 ns top | r08 |
+| data transition | at most 0.8 ns | met at every pin; `scan_en` tree 0.613 ns | met at every pin; `scan_en` tree 0.551 ns | r08 |
+| clock trunks | Metal4 and Metal5, double width and spacing, from every net and from fill | 77 partition and 75 top trunk nets, 0 faults | 89 and 77, 0 faults | r08 |
+| port registers | within 2% of the period of their mean, every mode and corner (own check) | 0.101 ns partition, 0.064 ns top, of 0.143 ns | 0.070 ns partition of 0.125 ns; top **0.193 ns in mode shift at the slow corner, missed** (0.042 ns in mode func) | r08 |
+| SRAM reads at 6.250 ns |  |  | offsets 0.180 to 0.491 ns; reads +0.206 to +0.269 ns routed | r08 |
+| throughput | 16 samples per clock per channel | 16 | 16 | bench `test=workload,seed=1` |
+| latency | at most 12 cycles, equal on all channels; bus exactly 2 | 10 on all channels; bus 2 | 10 on all channels; bus 2 | bench, every run |
+| spare cells | a complete cluster within 150 um of every cell in the partition, 200 um at the top | 20 clusters (540 cells, 6,786 um2) in the partition, worst 145.6 um; 18 (486 cells, 6,107 um2) at the top, worst 171.3 um | the same clusters; worst 145.6 um and 171.3 um | r08 |
+| partition utilization | 48% | 48.0% at placement without spares; 51.0% routed with spares, 50.2% without | 49.7% at placement; 50.8% routed with spares, 49.9% without | r08 |
+| channels between partitions | at most 30 um | 20.16 um | 20.16 um | r08 |
+| static IR drop | 1.5% partition, 0.5% top, 2% in all | 0.042%, 0.217%, 0.259% | 0.050%, 0.185%, 0.235% | r08 |
+| DRC, LVS, antennas | clean | clean at both levels, the kit's extra DRC rules included; strict antenna reading of the merged GDS worst 200.0 | clean, extra DRC rules included; strict antenna reading worst 200.0 | r08 |
+| density, merged die | the kit's rules: Activ 35%, GatPoly 15%, Metal1 to Metal5 35%, TopMetal 25%, windows of 800 um | pass: Activ 36.5%, GatPoly 25.0%, Metal1 to Metal5 43.7 to 50.8%, TopMetal1 39.3%, TopMetal2 58.2% | pass: Activ 36.5%, GatPoly 25.1%, Metal1 to Metal5 43.4 to 51.7%, TopMetal1 39.5%, TopMetal2 58.2% | r08 |
+| Activ budget, placed layout | 35.3% partition, 35.5% merged die (specification, Fill) | 35.85% and 36.46% | 35.83% and 36.43% | r08 |
+| timing with fill | own run, fill as grounded wires | setup +0.605 ns partition, +2.285 ns top, flat +0.605 ns; hold +0.132, +0.119, +0.130 ns | setup +0.196 ns partition, +0.968 ns top, flat +0.196 ns; hold +0.117, +0.080, +0.117 ns | r08 |
+| power, workload |  | 15.1 mW per partition, 103.8 mW the block | 17.0 mW per partition, 117.6 mW the block | r08 |
+| cells | about 14,000 per partition, 9,000 at the top | 7,423 per partition at synthesis, 4,380 at the top | 7,404 and 4,385 | r08 |
+| testbench | self-checking, against the model | 10 of 10 runs pass on the RTL and on both levels' netlists | the same on the grade's netlists | r08 |
+| coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 30 of 30 and 18 of 20 at both levels | the same | r08, ci |
+| scan chains | 4 per partition, 4 in the top, at most 1,000 flops; spares off the chains | 20 chains of 281 to 626 flops, all 7,009 flops shifted | the same | r08 |
+| reset, four-state | no output unknown after reset | none, RTL and routed netlists | none, routed netlists | r08 |
+| hand-off views | GDS, LEF, Liberty, netlist, SPEF, SDC of both levels, and the spare lists | 25 files in `build/handoff`, spare lists included | 25 files in `build/g160/handoff` | r08 |
+
+## Earlier releases
+
+Releases 1.0 and 1.1 carry no spares and no fill, and stay as they were. Each
+is rebuilt and signed off from its own commit: `git checkout f7ba7cf && make
+signoff` for release 1.0 (run r03), and `git checkout 9d00721 && make signoff`
+for release 1.1, both grades (runs r04, r06 and r07). Their figures:
+
+| target | specification | release 1.0, 140 MHz | release 1.1, 160 MHz grade | run |
 | --- | --- | --- | --- | --- |
 | period, mode func | 7.142 ns; 6.250 ns for the grade (its own goal) | 7.142 ns | 6.250 ns | r04 |
 | setup, end of life | met at the slow corner | +0.669 ns partition, +2.220 ns top; flat +0.669 ns | +0.180 ns partition, +1.047 ns top; flat +0.175 ns | r04 |
@@ -70,16 +111,19 @@ the floorplan check, in about six minutes.
 
 `make signoff` rebuilds both levels of release 1.0 and then of the 160 MHz
 grade from a clean checkout to GDS, runs the whole sign-off of each level and
-then the own checks: clock transition, SRAM clock and trunk reports of both
-levels, flat timing, channel widths, utilization, the IR split, the
-port-register check, the spare cells of both levels, the end-of-life report,
-the strict antenna reading of the merged GDS, the antenna areas of the
-partition's abstract, the scan shift through every chain and the four-state
-reset runs, and the tests that the port-register, trunk, spare and
-antenna-area checks fail on a bad input. It prints a
-count of passed and failed steps. A make call builds release 1.0 by default
-and the grade with `GRADE=g160`. `build/` holds every result and can be a
-link to a cache folder.
+then the own checks: the Activ budget of each placed level, clock
+transition, SRAM clock and trunk reports of both levels, flat timing, channel
+widths, utilization, the IR split, the spare cells of both levels, the
+port-register check, the end-of-life report, each layer's density in both
+levels' GDS, the timing of both levels and of the flat die with the fill's
+capacitance, the strict antenna reading of the merged GDS, the antenna areas
+of the partition's abstract, the scan shift through every chain and the
+four-state reset runs, and the tests that the port-register, trunk, spare,
+density, Activ budget and antenna-area checks fail on a bad input. It prints a
+count of passed and failed steps. `make signoff SIGNOFF_ARGS=--record` also
+renews the four configurations' rows of `runs/signoff.csv`. A make call builds
+release 1.0 by default and the grade with `GRADE=g160`. `build/` holds every
+result and can be a link to a cache folder.
 
 `make handoff` builds the hand-off views of both levels into
 `build/handoff/` for release 1.0 and `build/g160/handoff/` for the grade,
@@ -108,50 +152,53 @@ step each runs are listed in `tools/README.rst`.
 
 ## Status
 
-Released as 1.1 at commit 9d00721 (runs r04 and r06): release 1.0 rebuilt
-unchanged and the 160 MHz grade, both signed off by one `make signoff`.
-Release 1.0 remains the commit f7ba7cf (run r03); its DEF at both levels is
-the same in run r06. The commits after 9d00721 add run records and documents
-only. Run r07 rebuilt commit 9ee561d on another machine, with the sign-off
-command at version 1.6d: `make signoff` 26 passed, 0 failed, the same four
-SIGNOFF PASS and the same final DEF at all four levels (`runs/r04_release.rst`).
-
-The commits after 3f1aaaa add spare cells to both levels of both grades (run
-e01), so the layouts are no longer those of release 1.1. Every cell lies
-within 146 um of a cluster in the partition and 172 um at the top. The flows,
-their equivalence proofs, the own checks, the scan shift and the four-state
-runs pass on both grades. The 140 MHz partition's sign-off passes every check
-but `record`, on a cell area 4.5% above the recorded one, and the timing,
-clock, electrical, constraint, placement and equivalence checks of the
-sign-off pass on the other three configurations.
+Release 1.2 is the layout of commit 54bfe6a: base revision B of both grades,
+signed off by `make signoff` from a clean checkout of that commit with the
+record renewed, and by the release runs of all four configurations (run r08).
+The commits after it add the renewed record rows and documents only. The final
+DEFs have SHA-256 8269c8b0... (partition) and 33bc6726... (top) at 140 MHz,
+the same in runs e02 and r08, and 92499413... and c6340486... for the grade. Releases 1.0 (f7ba7cf) and 1.1
+(9d00721) are unchanged and are rebuilt from their own commits (Earlier
+releases above).
 
 Closed: the specification and interface, the RTL of both levels (frozen, and
-the same for both grades), the reference model and testbench with coverage
-and mutants in CI for both grades, the constraints of both modes and grades
-(with `scan_en` timed in mode shift) and the end-of-life derate script, both
-levels of both grades taken to GDS and signed off by the sign-off command
-with the kit's extra DRC rules, the grade's SRAM clock schedule, the own
-checks of `make signoff`, and the hand-off views of both levels of both
-grades with their checks.
+the same for both grades and releases), the reference model and testbench
+with coverage and mutants in CI for both grades, the constraints of both modes
+and grades (with `scan_en` timed in mode shift) and the end-of-life derate
+script, both levels of both grades with spare clusters and fill, taken to GDS
+and signed off by the sign-off command with the kit's extra DRC rules and, at
+the top, its density rules, the grade's SRAM clock schedule and leaf trim, the
+own checks of `make signoff`, and the hand-off sets of both levels of both
+grades with their spare lists and checks.
 
 Open and not run:
 
-- The whole sign-off with the spares was run on the 140 MHz partition alone.
-  The top and the grade's levels are not signed off with them, and
-  `runs/signoff.csv` keeps the figures of release 1.1, so every
-  configuration's `record` check fails on the cell area until its sign-off
-  is run with `--record` (run e01).
-
-- The kit's density rules fail on the merged top (Metal1 to Metal5 at 9 to
-  22% against 35%, Activ at 31% against 35%), since neither level holds
-  metal or active fill; the chip's fill step must add it (run t14). They are
-  not part of the sign-off's configuration. They were not run on the grade.
+- The 160 MHz top misses the own port-register check in mode shift at the
+  slow corner: the 372 registers of the decoders and the run control lie up
+  to 0.193 ns behind the mean of all 2,501 registers, against 0.125 ns (2% of
+  6.250 ns). In mode func, where the port bands alone count, the worst is
+  0.042 ns, and the sign-off's own port skew check passes. The miss came with
+  the grade partition's leaf trim, which moved the partition's insertion delay
+  and the top's tree with it; before the trim the top passed at 0.063 ns and
+  the partition failed at 0.138 ns (run e02). A tighter skew bound for the
+  grade's top (0.05 ns for 0.08) gave the same tree. Only the slow corner
+  misses (0.086 ns at typical, 0.019 ns at fast), which points at a branch of
+  the top's tree whose delay grows most at the slow corner; it is not mended
+  (run r08).
+- The fill is extracted for timing as grounded wires, an upper bound, and
+  that slack is not the sign-off's, whose extraction passes over fill (the
+  margins with fill are in the table above, run r08).
+- GatPoly fill has almost no room once Activ is filled; GatPoly stands at
+  25% from the cells, above its minimum of 15%.
+- The clean `make signoff` of commit 54bfe6a ran every step of release 1.0
+  and every test, all passing, but its sign-off of the 160 MHz partition
+  found files of a sign-off process left from a stopped earlier run in its
+  output folder and refused to run. The grade's steps were run again in the
+  same build after that folder was removed, and all passed but the
+  port-register check above (run r08).
 - The sign-off's release runs leave out the kit's extra DRC rules above
   10,000 placed cells; they passed at both levels of both grades in
-  `make signoff` of the released commit.
-- The grade's partition port registers lie 0.121 ns from their mean in mode
-  shift at the slow corner, against 0.125 ns: met, with 4 ps to spare
-  (run g02).
+  `make signoff`.
 - The flow platform's own LVS target was not run; the sign-off's LVS ran at
   both levels.
 - Static drop is fed at every TopMetal2 strap, not at real bumps or pads.
@@ -165,3 +212,5 @@ Open and not run:
   mean (`doc/integration.rst`).
 - The testbench never closes an incomplete shape packet with an acting word
   (`doc/verification.rst`).
+- The metal-only ECO of release 1.3 that the spares are sized for is not
+  written; review finding B4 binds it.
