@@ -50,7 +50,11 @@ set scan_first_port 16
 # clock tree from the clk pin in the middle of the north edge, trunk on the layers of the
 # end-of-life rule
 set clock_layers Metal4-Metal5
-set clock_buffers {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# the grade's tree leaves out the weakest buffer, whose delay grows most at the slow
+# corner: in mode shift every register is a port register, and a branch of buf_2 stages
+# put the decoders 0.193 ns behind the mean there, 0.019 ns at the fast corner
+set clock_buffers [expr {[grade] eq "g160" ? {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
+    : {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}}]
 set clock_root_buffer sg13g2_buf_16
 set band_clock_buffer sg13g2_buf_16
 set clock_cluster_size 8
