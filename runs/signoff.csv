@@ -47,15 +47,15 @@ epe_top,wire_length_um,2.21846e+06
 epe_top-g160,bench_cycles,4014
 epe_top-g160,bench_latency_cycles,10
 epe_top-g160,bench_samples_per_clock,16
-epe_top-g160,cell_area_um2,233560
+epe_top-g160,cell_area_um2,238869
 epe_top-g160,core_area_um2,1.05337e+06
 epe_top-g160,die_area_um2,4.46821e+06
 epe_top-g160,excepted_endpoints,0
 epe_top-g160,exceptions,1
-epe_top-g160,hold_slack_ns,0.086795
+epe_top-g160,hold_slack_ns,0.056636
 epe_top-g160,period_ns,6.25
-epe_top-g160,power_mw,117.622
-epe_top-g160,setup_slack_ns,1.25243
+epe_top-g160,power_mw,118.578
+epe_top-g160,setup_slack_ns,1.53814
 epe_top-g160,synth_cells,4385
 epe_top-g160,timed_endpoints,15905
-epe_top-g160,wire_length_um,2.21194e+06
+epe_top-g160,wire_length_um,2.21036e+06
