@@ -552,6 +552,12 @@ Without it the tree of release 1.2 left six registers 0.131 to 0.138 ns ahead
 of the mean at the slow corner. Fifteen leaves get the buffer, and the worst
 register then lies 0.070 ns from the mean (run r08).
 
+The top of the grade builds its clock tree from ``sg13g2_buf_4`` upward. In
+mode ``shift`` all 2,501 of its registers count as port registers, and a
+branch of ``sg13g2_buf_2`` stages, whose delay grows most at the slow corner,
+put the decoders and the run control 0.193 ns behind the mean there (run
+r08). Without that cell the worst register lies 0.049 ns from the mean.
+
 The merge carry, a one-cycle recurrence with +0.027 ns on the release
 layout at 6.250 ns, keeps +0.598 ns at sign-off once the partition is
 synthesized against the grade's period, so it needs no change of placement

@@ -30,9 +30,10 @@ generator, built with `make GRADE=g160` into `build/g160`. Both are signed off
 under the same four configuration names as before (`epe_channel`, `epe_top`,
 `epe_channel-g160`, `epe_top-g160`): all four give SIGNOFF PASS from
 `make signoff` of a clean checkout of commit 54bfe6a, which renewed their
-rows of `runs/signoff.csv`, and pass `signoff run --release` (run r08). One
-own check misses: the 160 MHz top's registers lie 0.193 ns from their mean in
-mode shift at the slow corner, against 0.125 ns (Status).
+rows of `runs/signoff.csv`, and pass `signoff run --release` (run r08). The
+160 MHz top was then rebuilt with its clock tree free of `sg13g2_buf_2`
+(commit 2b36e60), which mended its one own-check miss, and its steps and
+release run were repeated on that build.
 Timing is the sign-off's, on extracted parasitics, with 5% OCV, the aging
 derate (late cells 1.1025) and the uncertainty, setup at slow_1p08V_125C and
 hold at fast_1p32V_m40C. The sign-off's extraction passes over fill, so the
@@ -41,26 +42,26 @@ slack with fill is given apart, from `make fill-timing`.
 | target | specification | 140 MHz | 160 MHz grade | run |
 | --- | --- | --- | --- | --- |
 | period, mode func | 7.142 ns; 6.250 ns for the grade (its own goal) | 7.142 ns | 6.250 ns | r08 |
-| setup, end of life | met at the slow corner | +0.660 ns partition, +2.353 ns top; flat +0.660 ns | +0.209 ns partition, +1.252 ns top; flat +0.207 ns | r08 |
-| hold, end of life | 50 ps uncertainty, fast corner | +0.129 ns partition, +0.131 ns top; flat +0.129 ns | +0.102 ns partition, +0.087 ns top; flat +0.102 ns | r08 |
-| scan shift mode, `scan_en` timed | 40 ns | flat setup +14.439 ns, hold +0.261 ns from `scan_en` | flat setup +13.207 ns, hold +0.169 ns from `scan_en` | r08 |
+| setup, end of life | met at the slow corner | +0.660 ns partition, +2.353 ns top; flat +0.660 ns | +0.209 ns partition, +1.538 ns top; flat +0.207 ns | r08 |
+| hold, end of life | 50 ps uncertainty, fast corner | +0.129 ns partition, +0.131 ns top; flat +0.129 ns | +0.102 ns partition, +0.057 ns top; flat +0.102 ns | r08 |
+| scan shift mode, `scan_en` timed | 40 ns | flat setup +14.439 ns, hold +0.261 ns from `scan_en` | flat setup +12.891 ns, hold +0.147 ns from `scan_en` | r08 |
 | derates as read | 1.1025 late cells, 1.05 late nets, 0.95 early | in every mode and corner of both levels | in every mode and corner of both levels | r08 |
-| clock transition | at most 0.4 ns | 0.189 ns partition, 0.198 ns top | 0.186 ns partition, 0.259 ns top | r08 |
-| data transition | at most 0.8 ns | met at every pin; `scan_en` tree 0.613 ns | met at every pin; `scan_en` tree 0.551 ns | r08 |
-| clock trunks | Metal4 and Metal5, double width and spacing, from every net and from fill | 77 partition and 75 top trunk nets, 0 faults | 89 and 77, 0 faults | r08 |
-| port registers | within 2% of the period of their mean, every mode and corner (own check) | 0.101 ns partition, 0.064 ns top, of 0.143 ns | 0.070 ns partition of 0.125 ns; top **0.193 ns in mode shift at the slow corner, missed** (0.042 ns in mode func) | r08 |
+| clock transition | at most 0.4 ns | 0.189 ns partition, 0.198 ns top | 0.186 ns partition, 0.276 ns top | r08 |
+| data transition | at most 0.8 ns | met at every pin; `scan_en` tree 0.613 ns | met at every pin; `scan_en` tree 0.532 ns | r08 |
+| clock trunks | Metal4 and Metal5, double width and spacing, from every net and from fill | 77 partition and 75 top trunk nets, 0 faults | 89 and 76, 0 faults | r08 |
+| port registers | within 2% of the period of their mean, every mode and corner (own check) | 0.101 ns partition, 0.064 ns top, of 0.143 ns | 0.070 ns partition, 0.049 ns top, of 0.125 ns | r08 |
 | SRAM reads at 6.250 ns |  |  | offsets 0.180 to 0.491 ns; reads +0.206 to +0.269 ns routed | r08 |
 | throughput | 16 samples per clock per channel | 16 | 16 | bench `test=workload,seed=1` |
 | latency | at most 12 cycles, equal on all channels; bus exactly 2 | 10 on all channels; bus 2 | 10 on all channels; bus 2 | bench, every run |
 | spare cells | a complete cluster within 150 um of every cell in the partition, 200 um at the top | 20 clusters (540 cells, 6,786 um2) in the partition, worst 145.6 um; 18 (486 cells, 6,107 um2) at the top, worst 171.3 um | the same clusters; worst 145.6 um and 171.3 um | r08 |
 | partition utilization | 48% | 48.0% at placement without spares; 51.0% routed with spares, 50.2% without | 49.7% at placement; 50.8% routed with spares, 49.9% without | r08 |
 | channels between partitions | at most 30 um | 20.16 um | 20.16 um | r08 |
-| static IR drop | 1.5% partition, 0.5% top, 2% in all | 0.042%, 0.217%, 0.259% | 0.050%, 0.185%, 0.235% | r08 |
-| DRC, LVS, antennas | clean | clean at both levels, the kit's extra DRC rules included; strict antenna reading of the merged GDS worst 200.0 | clean, extra DRC rules included; strict antenna reading worst 200.0 | r08 |
-| density, merged die | the kit's rules: Activ 35%, GatPoly 15%, Metal1 to Metal5 35%, TopMetal 25%, windows of 800 um | pass: Activ 36.5%, GatPoly 25.0%, Metal1 to Metal5 43.7 to 50.8%, TopMetal1 39.3%, TopMetal2 58.2% | pass: Activ 36.5%, GatPoly 25.1%, Metal1 to Metal5 43.4 to 51.7%, TopMetal1 39.5%, TopMetal2 58.2% | r08 |
+| static IR drop | 1.5% partition, 0.5% top, 2% in all | 0.042%, 0.217%, 0.259% | 0.050%, 0.218%, 0.268% | r08 |
+| DRC, LVS, antennas | clean | clean at both levels, the kit's extra DRC rules included; strict antenna reading of the merged GDS worst 200.0 | clean, extra DRC rules included; strict antenna reading worst 199.8 | r08 |
+| density, merged die | the kit's rules: Activ 35%, GatPoly 15%, Metal1 to Metal5 35%, TopMetal 25%, windows of 800 um | pass: Activ 36.5%, GatPoly 25.0%, Metal1 to Metal5 43.7 to 50.8%, TopMetal1 39.3%, TopMetal2 58.2% | pass: Activ 36.5%, GatPoly 25.0%, Metal1 to Metal5 43.4 to 51.2%, TopMetal1 39.4%, TopMetal2 58.2% | r08 |
 | Activ budget, placed layout | 35.3% partition, 35.5% merged die (specification, Fill) | 35.85% and 36.46% | 35.83% and 36.43% | r08 |
-| timing with fill | own run, fill as grounded wires | setup +0.605 ns partition, +2.285 ns top, flat +0.605 ns; hold +0.132, +0.119, +0.130 ns | setup +0.196 ns partition, +0.968 ns top, flat +0.196 ns; hold +0.117, +0.080, +0.117 ns | r08 |
-| power, workload |  | 15.1 mW per partition, 103.8 mW the block | 17.0 mW per partition, 117.6 mW the block | r08 |
+| timing with fill | own run, fill as grounded wires | setup +0.605 ns partition, +2.285 ns top, flat +0.605 ns; hold +0.132, +0.119, +0.130 ns | setup +0.196 ns partition, +1.482 ns top, flat +0.196 ns; hold +0.117, +0.069, +0.099 ns | r08 |
+| power, workload |  | 15.1 mW per partition, 103.8 mW the block | 17.0 mW per partition, 118.6 mW the block | r08 |
 | cells | about 14,000 per partition, 9,000 at the top | 7,423 per partition at synthesis, 4,380 at the top | 7,404 and 4,385 | r08 |
 | testbench | self-checking, against the model | 10 of 10 runs pass on the RTL and on both levels' netlists | the same on the grade's netlists | r08 |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20 | 100% lines and branches; 30 of 30 and 18 of 20 at both levels | the same | r08, ci |
@@ -152,12 +153,12 @@ step each runs are listed in `tools/README.rst`.
 
 ## Status
 
-Release 1.2 is the layout of commit 54bfe6a: base revision B of both grades,
-signed off by `make signoff` from a clean checkout of that commit with the
-record renewed, and by the release runs of all four configurations (run r08).
-The commits after it add the renewed record rows and documents only. The final
+Release 1.2 is the layout of commit 2b36e60: base revision B of both grades,
+signed off with the record renewed and by the release runs of all four
+configurations (run r08). The commits after it add the renewed record rows and
+documents only. The final
 DEFs have SHA-256 8269c8b0... (partition) and 33bc6726... (top) at 140 MHz,
-the same in runs e02 and r08, and 92499413... and c6340486... for the grade. Releases 1.0 (f7ba7cf) and 1.1
+the same in runs e02 and r08, and 92499413... and 295f618b... for the grade. Releases 1.0 (f7ba7cf) and 1.1
 (9d00721) are unchanged and are rebuilt from their own commits (Earlier
 releases above).
 
@@ -173,29 +174,19 @@ grades with their spare lists and checks.
 
 Open and not run:
 
-- The 160 MHz top misses the own port-register check in mode shift at the
-  slow corner: the 372 registers of the decoders and the run control lie up
-  to 0.193 ns behind the mean of all 2,501 registers, against 0.125 ns (2% of
-  6.250 ns). In mode func, where the port bands alone count, the worst is
-  0.042 ns, and the sign-off's own port skew check passes. The miss came with
-  the grade partition's leaf trim, which moved the partition's insertion delay
-  and the top's tree with it; before the trim the top passed at 0.063 ns and
-  the partition failed at 0.138 ns (run e02). A tighter skew bound for the
-  grade's top (0.05 ns for 0.08) gave the same tree. Only the slow corner
-  misses (0.086 ns at typical, 0.019 ns at fast), which points at a branch of
-  the top's tree whose delay grows most at the slow corner; it is not mended
-  (run r08).
 - The fill is extracted for timing as grounded wires, an upper bound, and
   that slack is not the sign-off's, whose extraction passes over fill (the
   margins with fill are in the table above, run r08).
 - GatPoly fill has almost no room once Activ is filled; GatPoly stands at
   25% from the cells, above its minimum of 15%.
-- The clean `make signoff` of commit 54bfe6a ran every step of release 1.0
-  and every test, all passing, but its sign-off of the 160 MHz partition
-  found files of a sign-off process left from a stopped earlier run in its
-  output folder and refused to run. The grade's steps were run again in the
-  same build after that folder was removed, and all passed but the
-  port-register check above (run r08).
+- No single clean `make signoff` covers the final commit. The clean run of
+  commit 54bfe6a passed every step of release 1.0 and every test, but its
+  sign-off of the 160 MHz partition found files of a sign-off process left
+  from a stopped earlier run in its output folder and refused to run. The
+  grade's steps were run again in the same build after that folder was
+  removed, and all passed but the top's port-register check. The top's tree
+  was then mended (commit 2b36e60) and the grade's top steps run again in
+  that build (run r08).
 - The sign-off's release runs leave out the kit's extra DRC rules above
   10,000 placed cells; they passed at both levels of both grades in
   `make signoff`.
