@@ -58,7 +58,8 @@ Its sign-off of the 160 MHz partition then refused to run::
 A sign-off process of the stopped first run had outlived it and written its
 logs, by absolute path, into the new clone's folder; its own verdict line is
 also in the run's log. The folder was removed and the grade's steps run again
-in the same build with the record renewed: 15 passed and one failed.
+in the same build with the record renewed: 15 passed and one failed, as
+below.
 
 .. list-table::
    :header-rows: 1
@@ -72,57 +73,68 @@ in the same build with the record renewed: 15 passed and one failed.
      - SIGNOFF PASS, SIGNOFF PASS
    * - ``signoff run --release``, own ``--out`` each
      - SIGNOFF PASS, SIGNOFF PASS
-     - SIGNOFF PASS, @TOPREL@
+     - SIGNOFF PASS, SIGNOFF PASS (the top of commit 2b36e60)
    * - setup, partition / top / flat
      - +0.660 / +2.353 / +0.660 ns
-     - +0.209 / +1.252 / +0.207 ns
+     - +0.209 / +1.538 / +0.207 ns
    * - hold, partition / top / flat
      - +0.129 / +0.131 / +0.129 ns
-     - +0.102 / +0.087 / +0.102 ns
+     - +0.102 / +0.057 / +0.102 ns
    * - slack with fill, setup / hold at worst
      - +0.605 / +0.119 ns
-     - +0.196 / +0.080 ns
+     - +0.196 / +0.069 ns
    * - port registers (own check)
      - 0.101 partition, 0.064 top, of 0.143 ns
-     - 0.070 partition, **0.193 top**, of 0.125 ns
+     - 0.070 partition, 0.049 top, of 0.125 ns
    * - density of the merged die
      - every rule passes
      - every rule passes
    * - Activ, placed / final
      - 36.46 / 36.51%
-     - 36.43 / 36.47%
+     - 36.43 / 36.50%
    * - spare clusters, worst reach
      - 20 / 18, 145.6 / 171.3 um
      - the same
    * - antenna diodes of the top's fill stage
      - 0
-     - 2
+     - 2, and 0 with the tree of commit 2b36e60
    * - final DEF, SHA-256
      - 8269c8b0..., 33bc6726...
-     - 92499413..., c6340486...
+     - 92499413..., 295f618b...
 
 The 140 MHz DEFs equal those of run e02. ``make handoff`` wrote 25 files in
 each set, spare lists included.
 
-The port-register miss of the 160 MHz top::
+The 160 MHz top then failed the own port-register check, the only step of
+the grade that failed::
 
     FAIL shift slow_1p08V_125C: 2501 port registers, mean clock arrival 1.835 ns;
         worst u_dec3.tw_shift[3]$_DFFE_PP_ at 2.028 ns, 0.193 ns from the mean,
         limit 0.1250 ns (2% of 6.25 ns); 372 beyond
 
 The 372 registers are those of the decoders and the run control. In mode
-func only the port bands count, and the worst is 0.042 ns. At the typical
-corner the same registers lie 0.086 ns from the mean, and 0.019 ns at the
-fast one, so one branch of the top's tree grows slower than the rest at the
-slow corner. Before the partition's leaf trim (run e02) the top's mean lay at
-1.916 ns and its worst register 0.063 ns from it. A skew bound of 0.05 ns for
-the grade's top, in place of 0.08 ns, gave the same tree and the same figure,
-and was not kept. The miss is open.
+func only the port bands count, and the worst was 0.042 ns. The same
+registers lay 0.086 ns from the mean at the typical corner and 0.019 ns at the
+fast one. Their branch runs through four ``sg13g2_buf_2`` stages, whose delay
+grows most at the slow corner, where the port bands' branches use
+``sg13g2_buf_8`` and ``sg13g2_buf_16``. The grade's top now builds its tree
+without ``sg13g2_buf_2`` (commit 2b36e60), which left every register within
+0.049 ns of the mean on the flow's own parasitics. The top's steps of the
+grade were run again on that build:
+
+all twelve steps passed, among them SIGNOFF PASS of ``epe_top-g160`` with the
+record renewed, the port-register check (worst 0.049 ns in mode shift at the
+fast corner), the density rules, the fill timing and the strict antenna
+reading. The table below holds the figures of that build. ``make GRADE=g160
+handoff handoff-check`` passed on it, as ``make handoff handoff-check`` did on
+the 140 MHz levels.
 
 Not run
 -------
 
-The whole ``make signoff`` was not repeated from a clean checkout after the
-grade's steps were run again, and ``make handoff-check`` was not run on this
-build.
+The whole ``make signoff`` was not repeated from a clean checkout of commit
+2b36e60: the 140 MHz levels, the tests and the 160 MHz partition come from the
+clean run of commit 54bfe6a, and the 160 MHz top from its steps run again on
+that build. Release 1.0's flow is unchanged by commit 2b36e60, whose setting
+holds for the grade alone.
 
