@@ -377,3 +377,7 @@ Records of other kinds:
      - release 1.2, base revision B of both grades: ``make signoff`` from a
        clean checkout with the record renewed, the antenna diodes of the 160
        MHz top, the hand-off and the release runs of all four configurations
+   * - r09_clean_signoff
+     - release 1.2: one ``make signoff`` from a clean checkout of the final
+       commit, all four configurations SIGNOFF PASS, with the release runs
+       and the hand-off on that build

@@ -28,12 +28,12 @@ kit's density rules name. Release 1.0 (140 MHz, 7.142 ns) is the block of the
 2.24 GS/s generator, and the 160 MHz grade (6.250 ns) that of the 2.56 GS/s
 generator, built with `make GRADE=g160` into `build/g160`. Both are signed off
 under the same four configuration names as before (`epe_channel`, `epe_top`,
-`epe_channel-g160`, `epe_top-g160`): all four give SIGNOFF PASS from
-`make signoff` of a clean checkout of commit 54bfe6a, which renewed their
-rows of `runs/signoff.csv`, and pass `signoff run --release` (run r08). The
-160 MHz top was then rebuilt with its clock tree free of `sg13g2_buf_2`
-(commit 2b36e60), which mended its one own-check miss, and its steps and
-release run were repeated on that build.
+`epe_channel-g160`, `epe_top-g160`): all four give SIGNOFF PASS from one
+`make signoff` of a clean checkout of commit 1b00687, with every own check and
+test passing (38 steps) and the record check passing against the rows of
+`runs/signoff.csv` renewed in run r08, and all four pass `signoff run
+--release` on that build (run r09). Run r09 gave the same final DEFs and
+figures as run r08, which the table below names.
 Timing is the sign-off's, on extracted parasitics, with 5% OCV, the aging
 derate (late cells 1.1025) and the uncertainty, setup at slow_1p08V_125C and
 hold at fast_1p32V_m40C. The sign-off's extraction passes over fill, so the
@@ -153,12 +153,13 @@ step each runs are listed in `tools/README.rst`.
 
 ## Status
 
-Release 1.2 is the layout of commit 2b36e60: base revision B of both grades,
-signed off with the record renewed and by the release runs of all four
-configurations (run r08). The commits after it add the renewed record rows and
-documents only. The final
+Release 1.2 is the layout of commit 2b36e60: base revision B of both grades.
+The commits after it add the renewed record rows and documents only. One
+`make signoff` of a clean checkout of commit 1b00687 passed all 38 steps with
+SIGNOFF PASS at all four configurations, and the release runs, `make handoff`
+and `make handoff-check` passed on that build (run r09). The final
 DEFs have SHA-256 8269c8b0... (partition) and 33bc6726... (top) at 140 MHz,
-the same in runs e02 and r08, and 92499413... and 295f618b... for the grade. Releases 1.0 (f7ba7cf) and 1.1
+the same in runs e02, r08 and r09, and 92499413... and 295f618b... for the grade, the same in runs r08 and r09. Releases 1.0 (f7ba7cf) and 1.1
 (9d00721) are unchanged and are rebuilt from their own commits (Earlier
 releases above).
 
@@ -179,14 +180,6 @@ Open and not run:
   margins with fill are in the table above, run r08).
 - GatPoly fill has almost no room once Activ is filled; GatPoly stands at
   25% from the cells, above its minimum of 15%.
-- No single clean `make signoff` covers the final commit. The clean run of
-  commit 54bfe6a passed every step of release 1.0 and every test, but its
-  sign-off of the 160 MHz partition found files of a sign-off process left
-  from a stopped earlier run in its output folder and refused to run. The
-  grade's steps were run again in the same build after that folder was
-  removed, and all passed but the top's port-register check. The top's tree
-  was then mended (commit 2b36e60) and the grade's top steps run again in
-  that build (run r08).
 - The sign-off's release runs leave out the kit's extra DRC rules above
   10,000 placed cells; they passed at both levels of both grades in
   `make signoff`.
