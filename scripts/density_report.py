@@ -5,6 +5,12 @@
 import sys
 import pya
 
+
+# klayout exits 0 from sys.exit with a message, so a failure prints it and exits 1
+def fail(message):
+    print(message, file=sys.stderr)
+    sys.exit(1)
+
 RULES = (
     ("Activ", [(1, 0), (1, 20), (1, 22)], [], 35.0, 55.0),
     ("GatPoly", [(5, 0), (5, 22)], [], 15.0, None),
@@ -22,7 +28,7 @@ layout.read(gds)
 top = layout.top_cell()
 extent = top.bbox()
 if extent.empty():
-    sys.exit("%s is empty" % gds)
+    fail("%s is empty" % gds)
 extent_area = extent.area() * layout.dbu * layout.dbu
 skipped = set(globals().get("not_judged", "").split())
 

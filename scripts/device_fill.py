@@ -7,6 +7,12 @@ import re
 import sys
 import pya
 
+
+# klayout exits 0 from sys.exit with a message, so a failure prints it and exits 1
+def fail(message):
+    print(message, file=sys.stderr)
+    sys.exit(1)
+
 layout = pya.Layout()
 layout.read(gds_in)
 top = layout.top_cell()
@@ -22,7 +28,7 @@ with open(def_file) as stream:
 units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", head).group(1))
 corners = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", head)
 if corners is None:
-    sys.exit("no DIEAREA in %s" % def_file)
+    fail("no DIEAREA in %s" % def_file)
 x0, y0, x1, y1 = [int(value) / units for value in corners.groups()]
 die = pya.Region(pya.DBox(x0, y0, x1, y1).to_itype(dbu))
 
@@ -40,7 +46,7 @@ for instance in top.each_inst():
         cells.insert(instance.bbox())
 cells.merge()
 if cells.is_empty():
-    sys.exit("no cells in %s" % gds_in)
+    fail("no cells in %s" % gds_in)
 free = die.sized(-um(0.5)) - cells
 near = free.sized(um(3.0))
 
@@ -121,7 +127,7 @@ filler.delete()
 for index in tile_cells:
     layout.delete_cell(index)
 if len(list(layout.top_cells())) != 1:
-    sys.exit("more than one top cell: %s" % ", ".join(cell.name for cell in layout.top_cells()))
+    fail("more than one top cell: %s" % ", ".join(cell.name for cell in layout.top_cells()))
 
 
 def density(layers):
