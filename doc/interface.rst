@@ -331,8 +331,41 @@ held level. Idle words change no state.
 
 Legal markers have pulses of at least eight samples, so at most two
 transitions fall in a word and the second rule of step 3 never needs its
-limit of 735. A shorter pulse is not detected as an error; its edges are still
-spaced by ``S`` where the limit allows.
+limit of 735. The edges of a shorter pulse are still shaped by steps 1 to 5
+and spaced by ``S`` where the limit allows.
+
+Marker rule
+~~~~~~~~~~~
+
+Release 1.3 flags every pulse shorter than eight samples. Two consecutive
+transitions of a channel less than eight samples apart break the marker rule.
+Revision B of release 1.2 does not flag such a pulse, and breaks the rule only
+on a word with more than two transitions (step 1). Such a word always holds
+two transitions less than eight samples apart, so it breaks the rule of
+release 1.3 as well.
+
+The distance is counted in samples along the channel's run words, in the same
+way within a word and across a word boundary. Transitions in lanes ``a`` and
+``b`` of one word are ``b - a`` samples apart. A transition in lane ``a`` of
+one word and the next in lane ``b`` of the following word are ``16 - a + b``
+samples apart, for every split of the pulse between the two words. Exactly
+eight samples is legal.
+
+Every run word that is not shaped as it is (a header, payload or reserved
+word during a run, and every flush word) counts as 16 samples of the held
+level without a transition, and so does every idle word. Reset sets the
+distance to eight or more, so the first transition after reset is never
+short. Runs are separated by at least the flush word, so the first transition
+of a run is never short either, also where ``START`` follows ``STOP`` within 1
+to 10 clocks. For example, a rise in lane 14 of the last sample word before
+a ``STOP``, the flush word, and a fall in lane 0 of the first word of the next
+run are 18 samples apart.
+
+The error counts with the word that holds the later of the two transitions.
+The marker-rule bit of ``sh_err`` rises with that word's shaped word, that is
+after edge ``E + 9`` for a word sampled at edge ``E`` (see `Latency and
+throughput`_). The word is shaped as any other. Because ``sh_err`` stays high
+until reset, only the first error of a channel after reset is seen.
 
 Latency and throughput
 ----------------------

@@ -25,7 +25,9 @@ decoding around them.
    * - channel
      - Descriptor and shape tables, marker level, edge index, latest
        placement and carry. Shapes one run word by steps 1 to 5 of
-       Interface, Shaping, and sends the carry for an idle word.
+       Interface, Shaping, and sends the carry for an idle word. From
+       release 1.3 it also counts the samples since the latest transition
+       for the marker rule (Interface, Shaping, Marker rule).
    * - packet decoding
      - Open packet, start, count and shape group per stream. Table writes
        take effect at once, which the interface allows because a write
@@ -180,6 +182,10 @@ A run prints a line for each group of checks, ``FIGURE cycles``, and
      - 3,300
      - As above with another seed.
      - all of the above
+   * - ``+test=short +seed=11``
+     - 5,500
+     - The marker rule of release 1.3, see `Release 1.3`_.
+     - Interface, Shaping, Marker rule
 
 Every run checks R1 at its power-up reset, with its outputs known and 0 from
 the second edge. Review findings R6, R9, R11 and R12 concern the layout,
@@ -194,6 +200,118 @@ The netlists of release 1.2 hold the spare cells (specification, Spare cells),
 and every run on a netlist, the scan shift and the four-state reset runs take
 them in. The spare flops stay unknown in a four-state run, since their clock
 is tied low, and they drive nothing, so no output sees them.
+
+Release 1.3
+-----------
+
+Release 1.3 adds the marker rule for pulses shorter than eight samples
+(Interface, Shaping, Marker rule) to revision B as a metal-only change. The
+RTL, model and testbench of revision B stay frozen. Their changes are kept as
+patches in ``eco/`` (``rtl.patch``, ``model.patch`` and ``tb.patch``), which
+apply with ``patch -p1`` from the repository root to copies of the frozen
+files.
+
+The model counts, per channel, the samples since the latest transition up to
+eight. Reset and idle words set the count to eight, and every run word adds
+its 16 lanes in order, so a header, payload, reserved or flush word adds 16
+samples of the held level. A transition with fewer than eight samples before
+it sets the marker-rule error of its word.
+
+The run ``+test=short +seed=11`` holds five segments. Each ends with the
+testbench's own account of the word at which each channel must first flag,
+or that it must not flag, which is checked against the model's error record.
+The model is compared with ``sh_err`` in every cycle as in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - segment
+     - content and expectation
+   * - first transition after reset
+     - 16 resets, each with a transition in lanes 8 to 15 in the word sampled
+       just before ``rst_n`` falls. A ``START`` in the first word after reset
+       and the run's first transition in the next word, in every lane 0 to
+       15 on every channel (lane 4 from level 0 is the word 0xFFF0). No
+       channel flags.
+   * - eight-sample pulses
+     - Pulses of exactly eight samples from every lane, twice, within a word
+       from lanes 0 to 7 and across the boundary from lanes 8 to 15. At
+       times the word before the boundary holds a legal transition before
+       the pulse, or the word after it a legal transition after the pulse.
+       No channel flags.
+   * - ``STOP`` then ``START``
+     - On each channel, ``STOP`` then ``START`` 1 to 10 words later, with a
+       transition in lanes 8 to 15 in the ``STOP``'s word or the word before,
+       and one in lanes 0 to 7 of the new run's first word. The gap of one
+       word holds the closest case, a rise in lane 14 of the ``STOP``'s word
+       and a fall in lane 0 of the first word, 18 samples apart. No channel
+       flags.
+   * - header words
+     - A transition in lanes 8 to 15, one to three ``START`` headers for the
+       running channels on their own streams, then a transition in lanes 0
+       to 7. No channel flags.
+   * - short pulses
+     - Pulses of 1 to 7 samples from every lane on every channel, one pulse
+       per channel after each of 112 resets. Per channel, 84 lie within a
+       word and 28 across the boundary, at every split. In turn the pulse
+       follows quiet words, lies in the first word after reset, or lies in
+       the first word of a run started 1 to 10 words after a ``STOP``. The
+       same legal neighbours as for the eight-sample pulses are added at
+       times. Every channel flags at the word that holds the later
+       transition.
+
+One expectation of the earlier runs changes with the rule. In
+``+test=edges``, the words of every lane pair were expected to give no error
+before the illegal words. Each channel now must flag at its first pair closer
+than eight samples, or at its first pair whose first transition lies closer
+than eight samples to the latest transition of the generated word before it.
+The segment expectations of ``+test=errors`` stay as they were, because the
+channels that a segment expects not to flag carry no run words, and every
+other channel is expected to flag already.
+
+These runs were made with the simulator on the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 42 28
+
+   * - RTL, model and testbench
+     - runs
+     - result
+   * - all three patched
+     - the ten earlier runs of `Runs`_ and ``+test=short +seed=11``
+     - all pass
+   * - frozen RTL, patched model and testbench
+     - the same eleven runs
+     - ``short``, ``edges`` and ``errors`` fail on ``sh_err``, where the
+       model expects the rule, and the other eight pass
+   * - all frozen
+     - the ten earlier runs of `Runs`_
+     - all pass
+   * - all three patched, other seeds
+     - ``edges`` with seeds 21 to 30, and every other test with seeds 21 to
+       23 and 31 to 36 (91 runs)
+     - all pass
+   * - patched model and testbench, seven variants of the patched rule logic
+       in ``epe_edge_extract``
+     - ``+test=short +seed=11``
+     - every variant fails
+
+The variants were a count held on words without edges, a count not reset
+and cleared only on run words, ``<=`` for ``<`` in either comparison, the
+distance taken from the first edge only, and either comparison dropped.
+The netlist and four-state runs, the mutant runs of CI, coverage, the scan
+runs and the 160 MHz grade were not run for release 1.3.
+
+Three limits hold for the rule. Because ``sh_err`` stays high until reset, a
+channel's short pulses after its first error are not seen at the ports, so
+every flagged case takes a reset of its own. A payload or reserved word
+inside a run is a packet error and sets ``sh_err`` at once, so its count as
+16 samples is seen in the model only. At the ports, header and flush words
+are checked. The model counts from the last transition of every word, while
+the RTL counts from the kept edges. The two differ only after a word with
+more than two transitions, which has flagged already.
 
 Figures
 -------
