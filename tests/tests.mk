@@ -18,7 +18,7 @@ TEST_MODELS := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x16_c2_bm_bist.v \
     $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/RM_IHPSG13_1P_256x64_c2_bm_bist.v
-TEST_TOP_RTL = $(shell python3 -c "import json; print(' '.join(json.load(open('designs/epe_top.json'))['files']))")
+TEST_TOP_RTL ?= $(shell python3 -c "import json; print(' '.join(json.load(open('designs/epe_top.json'))['files']))")
 
 # $(call need_netlist,VARIABLE): a missing netlist fails the target
 need_netlist = test -n "$($(1))" -a -f "$($(1))" || { echo "$(1) names no netlist: '$($(1))'"; exit 1; }

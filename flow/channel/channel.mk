@@ -50,12 +50,15 @@ CHANNEL_HANDOFF := $(CHANNEL)/final/epe_channel.odb $(CHANNEL)/final/epe_channel
     $(CHANNEL_SPEF)
 spef_scale = $(if $(findstring slow,$(1)),1.12,$(if $(findstring fast,$(1)),0.88,1.0))
 
+# the routed and filled layout, which a metal-only ECO replaces
+CHANNEL_ROUTED ?= $(CHANNEL)/14_fill/14_fill.odb
+
 $(CHANNEL)/final/key: flow/channel/final.tcl scripts/extract_spef.tcl scripts/scale_spef.py $(CHANNEL_SETTINGS) \
-    constraints/epe_channel.shift.sdc $(CHANNEL)/14_fill/14_fill.odb FORCE
+    constraints/epe_channel.shift.sdc $(CHANNEL_ROUTED) FORCE
 	$(call write_key)
 
 $(CHANNEL_HANDOFF) &: $(CHANNEL)/final/key
-	STAGE_DIR=$(@D) HANDOFF_DIR=$(CHANNEL)/handoff STAGE_IN=$(CHANNEL)/14_fill/14_fill.odb \
+	STAGE_DIR=$(@D) HANDOFF_DIR=$(CHANNEL)/handoff STAGE_IN=$(CHANNEL_ROUTED) \
 	    $(call layout,flow/channel/final.tcl,$(@D)/final.log)
 	DEF=$(@D)/epe_channel.def EXTRA_LEFS= SPEF=$(@D)/epe_channel.spef \
 	    $(OPENROAD) -no_init -exit scripts/extract_spef.tcl > $(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; exit 1; }
@@ -218,7 +221,7 @@ channel-abstract: $(CHANNEL_VIEWS)
 
 # the whole sign-off of the partition, after the views and the own checks
 channel-signoff: channel-final channel-abstract channel-signoff-scripts
-	signoff run -j $(THREADS) signoff/epe_channel$(GRADE_SUFFIX).toml --out $(BUILD)/signoff/epe_channel $(SIGNOFF_ARGS)
+	signoff run -j $(THREADS) signoff/epe_channel$(CONFIG_SUFFIX).toml --out $(BUILD)/signoff/epe_channel $(SIGNOFF_ARGS)
 
 FLOORPLAN_STAGE ?= 8_scan_chains
 check-floorplan: $(CHANNEL)/$(FLOORPLAN_STAGE)/$(FLOORPLAN_STAGE).odb

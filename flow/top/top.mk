@@ -62,12 +62,15 @@ TOP_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 TOP_FINAL := $(TOP)/final/epe_top.odb $(TOP)/final/epe_top.def $(TOP)/final/epe_top.v \
     $(foreach corner,$(TOP_CORNERS),$(TOP)/final/epe_top_$(corner).spef)
 
+# the routed and filled layout, which an ECO of the partition takes unchanged
+TOP_ROUTED ?= $(TOP)/10_fill/10_fill.odb
+
 $(TOP)/final/key: flow/top/final.tcl scripts/extract_spef.tcl scripts/scale_spef.py $(TOP_SETTINGS) \
-    $(TOP_PARTITION_VIEWS)/epe_channel_typ_1p20V_25C.lib $(TOP)/10_fill/10_fill.odb FORCE
+    $(TOP_PARTITION_VIEWS)/epe_channel_typ_1p20V_25C.lib $(TOP_ROUTED) FORCE
 	$(call write_key)
 
 $(TOP_FINAL) &: $(TOP)/final/key
-	$(TOP_ENV) STAGE_DIR=$(@D) STAGE_IN=$(TOP)/10_fill/10_fill.odb CORNER=layout \
+	$(TOP_ENV) STAGE_DIR=$(@D) STAGE_IN=$(TOP_ROUTED) CORNER=layout \
 	    $(call layout,flow/top/final.tcl,$(@D)/final_layout.log)
 	DEF=$(@D)/epe_top.def EXTRA_LEFS=$(TOP_PARTITION_VIEWS)/epe_channel.lef SPEF=$(@D)/epe_top.spef \
 	    $(OPENROAD) -no_init -exit scripts/extract_spef.tcl > $(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; exit 1; }
