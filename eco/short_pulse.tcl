@@ -400,7 +400,7 @@ global_route -start_incremental
 # cut each used spare off its tie net and wire it. the tie cells stay, driving nothing
 set touched {}
 set changes [open $folder/changes.txt w]
-puts $changes "# spare INSTANCE ROLE CLUSTER X_UM Y_UM MASTER TIE_NET"
+puts $changes "# spare INSTANCE ROLE CLUSTER X_UM Y_UM (lower left) MASTER TIE_NET"
 set new_nets {}
 foreach {name role output inputs} $gates {
     set net [odb::dbNet_create $block eco_$name]
@@ -428,7 +428,7 @@ proc cut_spare {inst role} {
     }
     dict set ::touched [$tie getName] $tie
     regexp {^spare_(\d+)_} [$inst getName] -> cluster
-    lassign [place_of $inst] x y
+    lassign [$inst getLocation] x y
     puts $::changes [format "spare %s %s %s %.2f %.2f %s %s" [$inst getName] $role $cluster \
         [expr {$x / $::dbu}] [expr {$y / $::dbu}] [[$inst getMaster] getName] [$tie getName]]
 }
