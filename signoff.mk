@@ -12,7 +12,7 @@ GRADES := g160
 GRADE_STEPS := channel-activ-budget channel-signoff top-activ-budget top-final top-signoff top-signoff-scripts \
     spare-check port-registers eol-report density-report fill-timing top-antenna-strict abstract-antenna \
     scan-shift-channel scan-shift-top xprop-netlist mask-list
-ECO_STEPS := channel-signoff top-final eco-top-layout top-signoff top-signoff-scripts spare-check port-registers \
+ECO_STEPS := channel-signoff eco-paths top-final eco-top-layout top-signoff top-signoff-scripts spare-check port-registers \
     eol-report density-report fill-timing top-antenna-strict abstract-antenna scan-shift-channel scan-shift-top \
     xprop-rtl xprop-netlist mask-list
 SIGNOFF_STEPS := $(GRADE_STEPS) abstract-antenna-bad test-port-registers test-trunk-check test-spare-check \

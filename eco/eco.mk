@@ -67,6 +67,22 @@ test-eco-start: $(BASE_CHANNEL)/final/epe_channel.odb
 	    || { echo "test-eco-start: the ECO failed, but not at its start check"; exit 1; }
 	@echo "test-eco-start: the ECO stops on a changed start"
 
+# the worst paths through the new logic on the final layout, in each mode at both
+# corners
+.PHONY: eco-paths
+eco-paths: $(CHANNEL_HANDOFF)
+	mkdir -p $(CHANNEL_CHECKS)/eco_paths
+	status=0; \
+	for mode in func shift; do \
+	    for corner in slow fast; do \
+	        ( STAGE_DIR=$(CHANNEL_CHECKS)/eco_paths STAGE_IN=$(CHANNEL)/final/epe_channel.odb MODE=$$mode CORNER=$$corner \
+	            TIMING_SPEF=$(CHANNEL)/handoff/epe_channel_CORNER.spef \
+	            $(call layout,scripts/eco_paths.tcl,$(CHANNEL_CHECKS)/eco_paths/$${mode}_$$corner.log) ) || status=1; \
+	        grep -h '^eco paths: ' $(CHANNEL_CHECKS)/eco_paths/$${mode}_$$corner.log || status=1; \
+	    done; \
+	done; \
+	exit $$status
+
 # the ECO's own hand-off files: the change list, and each level's mask list against
 # release 1.2
 ECO_HANDOFF_CHANNEL := $(CHANNEL)/handoff/epe_channel.changes.txt $(CHANNEL)/handoff/epe_channel.masks.rpt

@@ -430,7 +430,7 @@ proc cut_spare {inst role} {
     regexp {^spare_(\d+)_} [$inst getName] -> cluster
     lassign [$inst getLocation] x y
     puts $::changes [format "spare %s %s %s %.2f %.2f %s %s" [$inst getName] $role $cluster \
-        [expr {$x / $::dbu}] [expr {$y / $::dbu}] [[$inst getMaster] getName] [$tie getName]]
+        [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}] [[$inst getMaster] getName] [$tie getName]]
 }
 
 proc join_pin {inst pin net} {

@@ -219,6 +219,10 @@ class Level:
         raise SystemExit(f"buffer loop at {net}")
 
 
+def unused_spare(name, pins):
+    return name.startswith("spare_") and pins.get("SCE", [""])[0].startswith("spare_")
+
+
 def trace(level, limit, scan_in="scan_in", scan_out="scan_out", scan_en="scan_en"):
     module = level.module
     flops = {}
@@ -226,8 +230,9 @@ def trace(level, limit, scan_in="scan_in", scan_out="scan_out", scan_en="scan_en
     for cell, name, pins in module.instances:
         if cell in level.partitions:
             continue
-        # spare flops stay off the chains, with scan enable and clock tied low
-        if name.startswith("spare_"):
+        # unused spare cells stay off the chains, with scan enable and clock tied low. a
+        # spare flop that an ECO takes joins a chain
+        if unused_spare(name, pins):
             continue
         if level.cells[cell]["sequential"]:
             if SCAN_FLOP.match(cell):
@@ -367,8 +372,8 @@ def main():
         raise SystemExit(f"{args.netlist}: cells without a view: {' '.join(unknown)}")
     chains, flops, gates = trace(level, args.limit)
     flop_count = flops + len(instances) * (sum(
-        1 for cell, name, _ in partitions[args.partition]["module"].instances
-        if SCAN_FLOP.match(cell) and not name.startswith("spare_"))
+        1 for cell, name, pins in partitions[args.partition]["module"].instances
+        if SCAN_FLOP.match(cell) and not unused_spare(name, pins))
         if partitions else 0)
     on_chains = sum(chain["length"] for chain in chains)
     lines.append(f"{args.top} ({args.netlist}): {flops} scan flops, {gates} clock gates"
