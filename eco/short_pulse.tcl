@@ -417,7 +417,7 @@ proc net_of {name} {
     dict get $::design_nets $name
 }
 
-proc cut_spare {inst role} {
+proc cut_spare {inst} {
     set tie [$::block findNet "[$inst getName]_tied"]
     $inst setDoNotTouch 0
     $tie setDoNotTouch 0
@@ -427,7 +427,7 @@ proc cut_spare {inst role} {
         }
     }
     dict set ::touched [$tie getName] $tie
-    regexp {^spare_(\d+)_} [$inst getName] -> cluster
+    regexp {^spare_(\d+)_(\w+)$} [$inst getName] -> cluster role
     lassign [$inst getLocation] x y
     puts $::changes [format "spare %s %s %s %.2f %.2f %s %s" [$inst getName] $role $cluster \
         [expr {double($x) / $::dbu}] [expr {double($y) / $::dbu}] [[$inst getMaster] getName] [$tie getName]]
@@ -441,7 +441,7 @@ proc join_pin {inst pin net} {
 
 foreach {name role output inputs} $gates {
     set inst [dict get $assigned $name]
-    cut_spare $inst $role
+    cut_spare $inst
     join_pin $inst $output [net_of $name]
     foreach {pin net} $inputs {
         join_pin $inst $pin [net_of $net]
@@ -457,7 +457,7 @@ join_pin $error_flop D [net_of error_next]
 set scan_in $scan_prior
 foreach {name next} $flops {
     set inst [dict get $assigned $name]
-    cut_spare $inst flop
+    cut_spare $inst
     join_pin $inst D [net_of $next]
     join_pin $inst Q [net_of $name]
     join_pin $inst CLK $clock_net

@@ -57,13 +57,16 @@ if {$mode eq "func" && abs($period - $::env(PERIOD)) > 1e-6} {
 }
 
 # the level's own edge-triggered registers by their clock pins: no macro, memory or
-# partition, no clock gate, and no spare flop, whose clock is tied low
+# partition, no clock gate, and no unused spare flop, whose clock is on its tie net. a
+# spare flop that an ECO clocks counts
 set registers {}
 foreach pin [all_registers -clock_pins -edge_triggered] {
     set cell [get_property $pin instance]
     set name [get_full_name $cell]
+    set unused_spare [expr {[string match spare_* $name]
+        && [string match spare_* [get_full_name [get_nets -of_objects $pin]]]}]
     if {[get_property $cell is_macro] || [get_property $cell is_memory]
-        || [get_property $cell is_clock_gate] || [string match spare_* $name]} continue
+        || [get_property $cell is_clock_gate] || $unused_spare} continue
     if {[dict exists $registers $name]} {
         error "port registers: $name has more than one register clock pin"
     }
