@@ -356,4 +356,86 @@ fill were worked through and are not faults.
      - The ECO's frozen table keeps base layers, pins, pin order and outline
        and names no spare in its exceptions. The ECO's own report names the
        spares that it uses.
-     - The ECO's configurations of release 1.3, not yet written.
+     - The four ECO configurations of release 1.3, whose frozen tables
+       name no exception, and the ECO's change list
+       (``15_eco/changes.txt``), run r10.
+
+Release 1.3
+-----------
+
+The plan of release 1.3 (the short-pulse rule as a metal-only ECO on
+revision B) was reviewed against the requirements, the RTL of the edge
+extractor and error pipeline, the spare mix and the spare report, for
+faults in operation, at reset and mode changes, against the sign-off's
+checks and against the spares in reach.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 26 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - A state that holds the samples since the last transition, with reset
+       value 0, reads as a transition just before reset: after reset,
+       ``START`` and the sample word 0xFFF0 (a rise in lane 4) give
+       0 + 4 < 8 and set the sticky error on a legal stream. A spare flop's
+       reset is tied inactive, so it has no reset value of its own either.
+     - high
+     - The state is the deficit d = 8 - min(distance, 8), with 0 for
+       saturated, cleared by the registered reset through its D input. A
+       word is short where l0 < d, or where l1 - l0 < 8.
+     - ``+test=short``: the first transition after reset in every lane 0 to
+       15 on every channel, on the patched RTL and both ECO netlists, and the
+       four-state reset runs of the ECO netlists (``make ECO=1
+       xprop-netlist``), run r10.
+   * - E2
+     - State flops on the edge lanes' gated clock miss the flush word while
+       P1 is idle: a rise in lane 14, ``STOP`` (flush word), idle, and
+       ``START`` with a fall in lane 0 is 18 samples, but the held state
+       gives 2 + 0 < 8 and flags it. On the free clock instead, a netlist
+       that differs from an RTL that gates the state fails equivalence.
+     - high
+     - The state flops are on the free-running leaf of ``edge_valid``, in
+       the RTL patch as well. Every P2 word without a valid edge, idle words
+       included, saturates the state.
+     - ``+test=short``: ``STOP`` then ``START`` 1 to 10 clocks later with a
+       transition in lanes 8 to 15 before it, and the sign-off's equivalence
+       of both ECO netlists with the patched RTL, run r10.
+   * - E3
+     - The rule takes 32 to 47 spare cells, more than the 30 logic cells of
+       clusters 16 to 18, so a grid cluster is taken, and a cell near the
+       spine edge is then 180 to 227 um from the nearest complete cluster.
+       The reach of 150 um breaks without notice.
+     - medium
+     - The logic is mapped onto the cluster mix before routing, the fewest
+       and nearest clusters first, and the specification lists each cluster
+       and role used. The reach is a property of revision B's base and is
+       reported after the ECO with its figure, not held.
+     - The ECO's change list and ``make ECO=1 spare-check`` of both grades,
+       run r10.
+   * - E4
+     - A mask list that compares the ECO with a fresh rebuild of revision B
+       misses a drifted script, since that rebuild need not be the
+       taped-out base.
+     - medium
+     - The ECO stage runs only on a start whose DEF hash equals release
+       1.2's record (``runs/release_1_2_layouts.sha256``). Release 1.2's
+       per-layer GDS checksums are recorded (``runs/release_1_2_masks.csv``)
+       and the mask list compares with them.
+     - ``make test-eco-start`` (the ECO stops on revision B's layout less
+       one fill shape), ``make mask-list`` at both levels of both grades and
+       of both ECOs, and ``make test-mask-list``, run r10.
+   * - E5
+     - The testbench's segment expectations of which channels flag an error
+       assume no short-pulse rule, so a segment that holds a short pulse of
+       two transitions flags on the ECO and the frozen bench fails.
+     - medium
+     - The testbench patch changes only the expectations that the rule
+       changes, each named in the patch, and adds the rule's cases. The
+       revision B configurations keep the frozen bench.
+     - The bench of the four ECO configurations on the RTL and both
+       netlists, run r10. One expectation changes (``+test=edges``).

@@ -696,6 +696,52 @@ Across the boundary, flat timing of both routed levels of the grade gives
 +1.036 ns of setup and +0.210 ns of hold on the paths that cross a
 partition's edge (run g02).
 
+Release 1.3
+-----------
+
+Release 1.3 adds the short-pulse rule (Interface, Shaping, Marker rule) to
+revision B of both grades by a change of the partition's metal alone
+(specification, Release 1.3: short-pulse rule). The partition's pins, pin
+order, outline, supply pins, keep-outs, port budgets and every base layer
+are those of revision B, and the top's layout is revision B's to the byte
+(its DEF hash is release 1.2's). The four partition instances take the
+changed partition's GDS.
+
+``make ECO=1 handoff`` (both grades) writes the ECO's sets into
+``build/eco/handoff/`` and ``build/eco/g160/handoff/``, beside revision B's
+in ``build/handoff/`` and ``build/g160/handoff/``, with the files of
+`Hand-off views`_ and three more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - file
+     - content
+   * - ``epe_channel/epe_channel.changes.txt``
+     - the ECO's change list: each spare used, with its role, cluster,
+       place, cell and the tie net cut (lines ``spare``), and every new or
+       changed net with its pins (lines ``net``)
+   * - ``epe_channel/epe_channel.masks.rpt``, ``epe_top/epe_top.masks.rpt``
+     - the mask list: each GDS layer of the level against release 1.2's
+       recorded digest (``runs/release_1_2_masks.csv``), with a change below
+       Metal1 a failure
+
+The partition's GDS changes on Metal1 to Metal5 and Via1 to Via4, wires,
+vias and the metal fill on Metal2 to Metal5. Activ, GatPoly, Cont, the
+wells, implants and their fill, Metal1's fill, TopVia1 and TopMetal1 are
+those of release 1.2. The top's own shapes are unchanged, and its GDS
+differs from release 1.2's only through the partition it holds, so its mask
+list shows the same layers.
+
+The ECO uses 34 spares of four partition clusters (15, 16, 17 and 18 at 140
+MHz, 11, 15, 16 and 17 at 160 MHz). The cells of those clusters that the ECO
+left unused keep their ties but no longer make a complete cluster. The other
+16 clusters of the partition and all 18 of the top are complete. The hand-off
+spare list of the partition still lists every spare, and the ECO's are those
+of the change list. The three new flops keep ``RESET_B`` on their cluster's
+tie and are cleared through ``D``.
+
 Checked and not checked
 -----------------------
 

@@ -335,6 +335,163 @@ flops out while the tree is built and puts them back at their places, since
 the tree builder otherwise keeps its buffers out of the port bands (run
 e01).
 
+Release 1.3: short-pulse rule
+-----------------------------
+
+Release 1.3 flags a marker pulse shorter than eight samples (Interface,
+Shaping, Marker rule) as a metal-only change of revision B in both grades.
+The RTL, scripts and layouts of revision B stay as they are. The RTL change
+is a patch (``eco/rtl.patch``) that the build applies to a copy, and the
+layout change is the stage ``eco/short_pulse.tcl``, run on revision B's
+final partition database of each grade. The top is not changed.
+
+The rule is formed in P2 from the edge slots and a 3-bit state, the deficit
+``d = 8 - min(distance, 8)``, where the distance is the count of samples
+from the last transition to the end of the word before. A word is short
+where its first edge is valid and ``l0 < d``, or where its second edge is
+valid and ``l1 - l0 < 8`` (with ``l1 > l0``, that is ``l1[3] = l0[3]`` or
+``l1[2:0] < l0[2:0]``). After each word ``d`` takes the low three bits of
+the lane of its last valid edge where that lane's bit 3 is set, and 0
+otherwise, also for a word without a valid edge. The flag joins the D input
+of ``latch_error_q`` in P3, so the error keeps latency 10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - register (RTL)
+     - reset
+     - clock and use
+   * - ``u_edge.deficit_q[2:0]``
+     - 0, through D
+     - free-running leaf of ``edge_valid``. Idle and flush words clear it.
+       A spare flop's reset pin stays tied inactive, so the registered reset
+       clears it through its D input.
+
+The rule needs 31 gates and 3 flops. Each cluster holds one XOR, one MUX,
+one AOI and one inverter, and the gates need four of each, so four clusters
+are the fewest. The stage takes the complete clusters nearest the mean place
+of the registers that the rule reads and writes, then gives each gate a cell
+of its role and swaps cells of a role between clusters while the estimated
+wire length falls. The mapping below is the stage's own, and the change list
+of each grade (``15_eco/changes.txt``) gives every cell, its place and the
+tie net cut.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 34 22 22
+
+   * - gate
+     - function
+     - 140 MHz
+     - 160 MHz
+   * - ``lane0_3_n``
+     - not l0[3]
+     - spare_15_inv
+     - spare_15_inv
+   * - ``lane0_0_n``
+     - not l0[0]
+     - spare_16_inv
+     - spare_16_inv
+   * - ``lane1_3_n``
+     - not l1[3]
+     - spare_17_inv
+     - spare_17_inv
+   * - ``first_held_n``
+     - nand of not reset and v0
+     - spare_16_nand1
+     - spare_16_nand0
+   * - ``second_held_n``
+     - nand of not reset and v1
+     - spare_16_nand0
+     - spare_15_nand0
+   * - ``second_high``
+     - v1 and l1[3]
+     - spare_15_and
+     - spare_15_and
+   * - ``first_high``
+     - not v1 and l0[3]
+     - spare_15_nor0
+     - spare_15_nor1
+   * - ``last_low_n_0 to _2``
+     - inverted lane bit of the last edge
+     - spare_16_aoi, 15_aoi, 18_aoi
+     - spare_17_aoi, 16_aoi, 16_aoi
+   * - ``deficit_next_0 to _2``
+     - next state
+     - spare_16_nor1, 15_nor1, 18_nor1
+     - spare_17_nor0, 16_nor1, 16_nor0
+   * - ``first_borrow_0``
+     - not l0[0] and d[0]
+     - spare_16_and
+     - spare_17_and
+   * - ``first_differ_1, _2``
+     - l0[i] xor d[i]
+     - spare_16_xor, 15_xor
+     - spare_17_xor, 16_xor
+   * - ``first_borrow_1, first_below``
+     - l0[2:0] < d, by bits
+     - spare_16_mux, 15_mux
+     - spare_17_mux, 16_mux
+   * - ``first_short_n, first_short``
+     - first edge short
+     - spare_15_nand1, 16_nor0
+     - spare_15_nand1, 15_nor0
+   * - ``second_borrow_0``
+     - not l1[0] and l0[0]
+     - spare_17_nor1
+     - spare_17_nor1
+   * - ``second_differ_1, _2``
+     - l1[i] xor l0[i]
+     - spare_17_xor, 18_xor
+     - spare_15_xor, 11_xor
+   * - ``second_borrow_1, second_below``
+     - l1[2:0] < l0[2:0], by bits
+     - spare_17_mux, 18_mux
+     - spare_15_mux, 11_mux
+   * - ``half_differ, half_same``
+     - l1[3] = l0[3]
+     - spare_17_aoi, 18_inv
+     - spare_11_aoi, 11_inv
+   * - ``second_long, second_short``
+     - second edge short
+     - spare_18_nor0, 17_nor0
+     - spare_11_nor1, 11_nor0
+   * - ``short``
+     - either edge short
+     - spare_16_or
+     - spare_15_or
+   * - ``error_next``
+     - new D of latch_error_q
+     - spare_17_or
+     - spare_17_or
+   * - ``deficit_0 to _2``
+     - state flops
+     - spare_16_flop1, 16_flop0, 15_flop1
+     - spare_17_flop0, 16_flop1, 16_flop0
+
+The clusters are 15, 16, 17 and 18 at 140 MHz and 11, 15, 16 and 17 at 160
+MHz, where the registers' mean place lies nearer the grid cluster 11 (120
+um) than cluster 18. Both use every XOR, MUX, AOI and inverter and all eight NOR cells of
+their four clusters, and no buffer.
+
+The old D net of ``latch_error_q`` (the AND of the inverted reset and
+``edge_error``) becomes an input of ``error_next``. The inverted reset of
+the new gates is taken from the net of the reset tree nearest the
+registers that has room for two more loads, and each flop's scan enable
+from the nearest net of the ``scan_en`` tree with room for one, so that no
+net passes the fanout limit of 8. The three flops join the chain ahead of
+``u_edge.edge_valid[0]`` by metal, so full scan holds and that chain grows
+by three. Every other cell, place and net stays, and the stage routes only
+the nets whose pins changed, after taking the metal fill off, and fills
+again after routing. Timing and design repair may use only spare buffers
+and inverters, and none was needed.
+
+A metal-only change consumes spares by design, so the reach of 150 um in the
+partition is a property of revision B's base. After release 1.3 the spare
+check reports the reach of the complete clusters that are left with its
+figure and does not hold it.
+
 Fill
 ----
 

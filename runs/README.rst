@@ -304,9 +304,33 @@ in brackets.
      - 0
      - not kept
      - g02_grade_signoff
+   * - e03
+     - release 1.2 partition, short-pulse ECO, reset and scan enable from the registers' own nets
+     - partition sign-off, fanout and frozen fail
+     - +0.660
+     - 0
+     - +0.129
+     - 0
+     - 0
+     - 166,001 (51.0%)
+     - e03_short_pulse_eco
+   * - e04
+     - as e03, reset and scan enable from tree nets with room, both grades
+     - partitions PASS, tops OPEN (frozen, tool)
+     - +0.660 / +0.207
+     - 0
+     - +0.129 / +0.102
+     - 0
+     - 0
+     - 166,001 (51.0%) at 140 MHz
+     - e03_short_pulse_eco
 
 g01 to g03 are runs of the 160 MHz grade, timed at 6.250 ns; where two
-figures stand, the first is the partition's and the second the top's.
+figures stand, the first is the partition's and the second the top's. e03
+and e04 are runs of release 1.3's metal-only ECO on release 1.2's final
+partition. Their ECO routes only the changed nets, so their overflow is that
+of the incremental route, and where two figures stand the first is the 140
+MHz ECO's and the second the 160 MHz ECO's.
 
 From c06 on, the partition is routed. Its WNS and hold are the sign-off's on
 the extracted layout with propagated clocks, the overflow is that of the
@@ -381,3 +405,7 @@ Records of other kinds:
      - release 1.2: one ``make signoff`` from a clean checkout of the final
        commit, all four configurations SIGNOFF PASS, with the release runs
        and the hand-off on that build
+   * - e03_short_pulse_eco
+     - release 1.3's metal-only ECO of both grades: the mapping onto the
+       spare clusters, the fanout and frozen failures on the way, the own
+       checks taught to the used spares, and the figures before and after

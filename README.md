@@ -9,7 +9,9 @@ SG13G2 with an end-of-life derate, as four hardened partitions of one
 channel design (`epe_channel`) under a top (`epe_top`) that decodes in-band
 configuration packets, aligns channel starts and carries the sequencer's
 768-bit sample bus across the spine. A second grade of the same design runs
-at 160 MHz in the 2.56 GS/s generator.
+at 160 MHz in the 2.56 GS/s generator. Release 1.3 adds a marker-rule error
+for pulses shorter than eight samples to the taped-out revision B of both
+grades, as a change of the partition's metal alone.
 
 ![routed top, run r08](runs/r08_top_release.png)
 
@@ -20,6 +22,46 @@ partition is in `runs/r08_channel_release.png`; release 1.0's top is in
 `runs/r03_top_release.png`.
 
 ## Targets and results
+
+### Release 1.3
+
+Release 1.3 is revision B of both grades with the short-pulse rule
+(`doc/interface.rst`, Shaping, Marker rule) added by a metal-only ECO: 31
+gates and 3 flops taken from 34 spare cells of four partition clusters,
+wired by metal on Metal1 to Metal5, with every base layer, pin, cell and
+place of revision B kept and the top's layout unchanged to the byte. The RTL,
+model and testbench changes are patches in `eco/` that make applies to
+copies; `make ECO=1` (and `make ECO=1 GRADE=g160`) builds the ECO into
+`build/eco/` from revision B's final layouts, and only from a start whose DEF
+hash is release 1.2's. It is signed off under four configurations of its own
+(`epe_channel-eco`, `epe_top-eco`, `epe_channel-g160-eco`,
+`epe_top-g160-eco`) with revision B's locked limits, port budgets and period,
+a `[frozen]` table each and goals of no cell added, removed or moved.
+
+Both ECO partitions give SIGNOFF PASS. Both ECO tops give SIGNOFF OPEN: every
+check passes but `frozen`, which stops because the top's final layout equals
+its start, and the goals that `frozen` measures. These stand in
+`signoff/pending` as faults of the sign-off command, with `make
+eco-top-layout` (the top's DEF equal to release 1.2's) in their place. The
+figures are those of run e03, on the ECO of a build whose revision B DEFs
+are release 1.2's.
+
+| target | specification | 140 MHz ECO | 160 MHz ECO | run |
+| --- | --- | --- | --- | --- |
+| short-pulse rule | pulses under 8 samples flag `sh_err`, within and across words, not after reset or a STOP and START | `+test=short` and the changed `+test=edges` pass on the patched RTL and both ECO netlists | the same | e03 |
+| setup, end of life | met at the slow corner | +0.660 ns partition, +2.353 ns top; flat +0.660 ns | +0.207 ns partition, +1.538 ns top; flat +0.205 ns | e03 |
+| hold, end of life | fast corner | +0.129 ns partition, +0.131 ns top; flat +0.129 ns | +0.102 ns partition, +0.057 ns top; flat +0.102 ns | e03 |
+| paths through the new logic | | setup +3.757 ns, hold +0.182 ns | setup +2.935 ns, hold +0.192 ns | e03 |
+| port registers | within 2% of the period | 0.102 ns partition (1,130 registers in mode shift), 0.064 ns top, of 0.143 ns | 0.069 ns partition, 0.049 ns top, of 0.125 ns | e03 |
+| clock trunks | Metal4 and Metal5, double width | 75 partition trunk nets, 0 faults | 76, 0 faults | e03 |
+| masks | no change below Metal1 against release 1.2's recorded GDS | 13 layers changed, all Metal1 to Metal5 and Via1 to Via4 wires and metal fill; 0 base layers | the same | e03 |
+| cells | none added, removed or moved | 0, 0, 0 in the partition (sign-off); top DEF byte-equal | the same | e03 |
+| spares used | fewest and nearest clusters | 34 of clusters 15, 16, 17, 18; 16 clusters left complete, their reach 224.5 um | 34 of clusters 11, 15, 16, 17; reach 257.7 um | e03 |
+| latency, throughput | 10 cycles, 16 samples per clock | 10 and 16 | 10 and 16 | bench |
+| DRC, LVS, antennas | clean | clean, extra DRC rules at the top; strict antenna reading 200.0 | clean; 199.8 | e03 |
+| static IR drop, power | 2% in all | 0.042% + 0.217%; 103.9 mW | 0.050% + 0.218%; 118.8 mW | e03 |
+
+### Release 1.2
 
 Release 1.2 is base revision B of both grades: the RTL, ports, floorplan,
 outlines, pins, layers and constraints of release 1.1, with clusters of spare
@@ -106,7 +148,7 @@ for release 1.1, both grades (runs r04, r06 and r07). Their figures:
 
 The test command is `make ci` (what `.ci/run` calls). It runs the
 sign-off command's lock, design, bench, coverage and mutant checks on both
-levels of both grades, the partition flow through scan stitching with the
+levels of both grades and of both grades' ECO (on the patched copies), the partition flow through scan stitching with the
 equivalence proof of its last netlist, the early sign-off of both levels and
 the floorplan check, in about six minutes.
 
@@ -121,18 +163,23 @@ capacitance, the strict antenna reading of the merged GDS, the antenna areas
 of the partition's abstract, the scan shift through every chain and the
 four-state reset runs, and the tests that the port-register, trunk, spare,
 density, Activ budget and antenna-area checks fail on a bad input. It prints a
-count of passed and failed steps. `make signoff SIGNOFF_ARGS=--record` also
-renews the four configurations' rows of `runs/signoff.csv`. A make call builds
-release 1.0 by default and the grade with `GRADE=g160`. `build/` holds every
-result and can be a link to a cache folder.
+count of passed and failed steps. It then builds release 1.3's ECO of each grade from
+those layouts and runs the same sign-off and own checks on it, with the mask
+list, the worst paths through the new logic, the check that the top's layout
+is unchanged and the test that the ECO stops on a changed start. `make signoff
+SIGNOFF_ARGS=--record` also renews the configurations' rows of
+`runs/signoff.csv`. A make call builds release 1.0 by default, the grade with
+`GRADE=g160`, and the ECO of either with `ECO=1`. `build/` holds every result
+and can be a link to a cache folder.
 
 `make handoff` builds the hand-off views of both levels into
 `build/handoff/` for release 1.0 and `build/g160/handoff/` for the grade,
 each with a manifest of sizes and checksums and a list of each level's spare
 cells, and `make handoff-check` reads each level's ports through its own
 timing view and its hand-off SPEF against the layout and compares the spare
-lists with the layouts, for both grades. `doc/integration.rst` describes the
-sets.
+lists with the layouts, for both grades. `make ECO=1 handoff handoff-check`
+does the same for the ECO's sets in `build/eco/`, which add the change list
+and the mask list. `doc/integration.rst` describes the sets.
 
 The sign-off is the machine's `signoff` command, configured in `signoff/`;
 only SIGNOFF PASS counts as signed off. The team's synthesis,
@@ -152,6 +199,13 @@ step each runs are listed in `tools/README.rst`.
 - `runs/README.rst`: the table of runs and a record of each deciding run.
 
 ## Status
+
+Release 1.3 is in progress: its ECO stage, sources, configurations, own
+checks and documents are committed, and run e03 built and checked the ECO of
+both grades (both partitions SIGNOFF PASS, both tops SIGNOFF OPEN on the
+sign-off's `frozen` check alone). One clean `make signoff` of all eight
+configurations, the ECO's hand-off and its release runs are not yet
+recorded.
 
 Release 1.2 is the layout of commit 2b36e60: base revision B of both grades.
 The commits after it add the renewed record rows and documents only. One
@@ -196,5 +250,14 @@ Open and not run:
   mean (`doc/integration.rst`).
 - The testbench never closes an incomplete shape packet with an acting word
   (`doc/verification.rst`).
-- The metal-only ECO of release 1.3 that the spares are sized for is not
-  written; review finding B4 binds it.
+- Release 1.3's tops are not signed off: the sign-off's `frozen` check
+  stops on a start equal to the final layout, which the ECO's unchanged top
+  is, and the goals `cells_added`, `cells_removed` and `cells_moved` that it
+  measures are missing with it. Both stand in `signoff/pending` with the
+  reason 'tool:'; `make eco-top-layout` (the top's DEF byte-equal to release
+  1.2's) stands in.
+- After release 1.3 the partition's reach to a complete spare cluster is
+  224.5 um (140 MHz) and 257.7 um (160 MHz) against revision B's 150 um, as a
+  metal-only change consumes spares by design; it is reported, not held.
+- The early sign-off of the four ECO configurations is not run; their
+  constraints are revision B's, which the early runs judge.
