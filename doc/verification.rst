@@ -301,8 +301,16 @@ These runs were made with the simulator on the RTL:
 The variants were a count held on words without edges, a count not reset
 and cleared only on run words, ``<=`` for ``<`` in either comparison, the
 distance taken from the first edge only, and either comparison dropped.
-The netlist and four-state runs, the mutant runs of CI, coverage, the scan
-runs and the 160 MHz grade were not run for release 1.3.
+These runs were made on the RTL by themselves. In run e03 the sign-off of
+the four ECO configurations then ran the eleven runs on the patched RTL and
+on the ECO netlists of both grades, with coverage (100% of lines and
+branches) and mutants (30 of 30, and 18 of 20 control mutants). The survivors
+are those of the list below at both levels (91 and 95 at the top, 101 and 103
+in the partition), none of them in the new logic. The scan shift and the
+four-state reset runs passed on the ECO netlists of both grades, and the
+four-state runs on the patched RTL. The mutant reports were not searched for
+mutants drawn in the new logic, so the seven variants above are what shows
+that the bench sees a wrong rule.
 
 Three limits hold for the rule. Because ``sh_err`` stays high until reset, a
 channel's short pulses after its first error are not seen at the ports, so
