@@ -409,3 +409,6 @@ Records of other kinds:
      - release 1.3's metal-only ECO of both grades: the mapping onto the
        spare clusters, the fanout and frozen failures on the way, the own
        checks taught to the used spares, and the figures before and after
+   * - r10_release_1_3
+     - release 1.3: one ``make signoff`` of all eight configurations from a
+       clean checkout, the ECO's release runs and both hand-offs

@@ -43,23 +43,23 @@ check passes but `frozen`, which stops because the top's final layout equals
 its start, and the goals that `frozen` measures. These stand in
 `signoff/pending` as faults of the sign-off command, with `make
 eco-top-layout` (the top's DEF equal to release 1.2's) in their place. The
-figures are those of run e03, on the ECO of a build whose revision B DEFs
-are release 1.2's.
+figures came out the same in runs e03 and r10 (r10 from a clean checkout);
+the table names run r10.
 
 | target | specification | 140 MHz ECO | 160 MHz ECO | run |
 | --- | --- | --- | --- | --- |
-| short-pulse rule | pulses under 8 samples flag `sh_err`, within and across words, not after reset or a STOP and START | `+test=short` and the changed `+test=edges` pass on the patched RTL and both ECO netlists | the same | e03 |
-| setup, end of life | met at the slow corner | +0.660 ns partition, +2.353 ns top; flat +0.660 ns | +0.207 ns partition, +1.538 ns top; flat +0.205 ns | e03 |
-| hold, end of life | fast corner | +0.129 ns partition, +0.131 ns top; flat +0.129 ns | +0.102 ns partition, +0.057 ns top; flat +0.102 ns | e03 |
-| paths through the new logic | | setup +3.757 ns, hold +0.182 ns | setup +2.935 ns, hold +0.192 ns | e03 |
-| port registers | within 2% of the period | 0.102 ns partition (1,130 registers in mode shift), 0.064 ns top, of 0.143 ns | 0.069 ns partition, 0.049 ns top, of 0.125 ns | e03 |
-| clock trunks | Metal4 and Metal5, double width | 75 partition trunk nets, 0 faults | 76, 0 faults | e03 |
-| masks | no change below Metal1 against release 1.2's recorded GDS | 13 layers changed, all Metal1 to Metal5 and Via1 to Via4 wires and metal fill; 0 base layers | the same | e03 |
-| cells | none added, removed or moved | 0, 0, 0 in the partition (sign-off); top DEF byte-equal | the same | e03 |
-| spares used | fewest and nearest clusters | 34 of clusters 15, 16, 17, 18; 16 clusters left complete, their reach 224.5 um | 34 of clusters 11, 15, 16, 17; reach 257.7 um | e03 |
+| short-pulse rule | pulses under 8 samples flag `sh_err`, within and across words, not after reset or a STOP and START | `+test=short` and the changed `+test=edges` pass on the patched RTL and both ECO netlists | the same | r10 |
+| setup, end of life | met at the slow corner | +0.660 ns partition, +2.353 ns top; flat +0.660 ns | +0.207 ns partition, +1.538 ns top; flat +0.205 ns | r10 |
+| hold, end of life | fast corner | +0.129 ns partition, +0.131 ns top; flat +0.129 ns | +0.102 ns partition, +0.057 ns top; flat +0.102 ns | r10 |
+| paths through the new logic | | setup +3.757 ns, hold +0.182 ns | setup +2.935 ns, hold +0.192 ns | r10 |
+| port registers | within 2% of the period | 0.102 ns partition (1,130 registers in mode shift), 0.064 ns top, of 0.143 ns | 0.069 ns partition, 0.049 ns top, of 0.125 ns | r10 |
+| clock trunks | Metal4 and Metal5, double width | 75 partition trunk nets, 0 faults | 76, 0 faults | r10 |
+| masks | no change below Metal1 against release 1.2's recorded GDS | 13 layers changed, all Metal1 to Metal5 and Via1 to Via4 wires and metal fill; 0 base layers | the same | r10 |
+| cells | none added, removed or moved | 0, 0, 0 in the partition (sign-off); top DEF byte-equal | the same | r10 |
+| spares used | fewest and nearest clusters | 34 of clusters 15, 16, 17, 18; 16 clusters left complete, their reach 224.5 um | 34 of clusters 11, 15, 16, 17; reach 257.7 um | r10 |
 | latency, throughput | 10 cycles, 16 samples per clock | 10 and 16 | 10 and 16 | bench |
-| DRC, LVS, antennas | clean | clean, extra DRC rules at the top; strict antenna reading 200.0 | clean; 199.8 | e03 |
-| static IR drop, power | 2% in all | 0.042% + 0.217%; 103.9 mW | 0.050% + 0.218%; 118.8 mW | e03 |
+| DRC, LVS, antennas | clean | clean, extra DRC rules at the top; strict antenna reading 200.0 | clean; 199.8 | r10 |
+| static IR drop, power | 2% in all | 0.042% + 0.217%; 103.9 mW | 0.050% + 0.218%; 118.8 mW | r10 |
 
 ### Release 1.2
 
@@ -200,12 +200,17 @@ step each runs are listed in `tools/README.rst`.
 
 ## Status
 
-Release 1.3 is in progress: its ECO stage, sources, configurations, own
-checks and documents are committed, and run e03 built and checked the ECO of
-both grades (both partitions SIGNOFF PASS, both tops SIGNOFF OPEN on the
-sign-off's `frozen` check alone). One clean `make signoff` of all eight
-configurations, the ECO's hand-off and its release runs are not yet
-recorded.
+Release 1.3 is the ECO of commit b3cf8fd on revision B of both grades; the
+commits after it add records and documents only. One `make signoff` of a
+clean checkout of that commit passed all 78 steps (run r10): SIGNOFF PASS at
+revision B's four configurations with release 1.2's final DEFs, SIGNOFF PASS
+at both ECO partitions, and SIGNOFF OPEN at both ECO tops, on the pending
+rows of the `frozen` check and its goals alone. The release runs pass at both
+ECO partitions and fail at both ECO tops on the same rows, since a release
+may leave nothing open. The ECO's hand-off sets and checks passed on that
+build. The ECO partitions' final DEFs have SHA-256 8abedf39... (140 MHz) and
+de7da19b... (160 MHz), and the tops' are release 1.2's. Release 1.3 is
+therefore signed off at its partitions and not at its tops.
 
 Release 1.2 is the layout of commit 2b36e60: base revision B of both grades.
 The commits after it add the renewed record rows and documents only. One
@@ -225,7 +230,11 @@ script, both levels of both grades with spare clusters and fill, taken to GDS
 and signed off by the sign-off command with the kit's extra DRC rules and, at
 the top, its density rules, the grade's SRAM clock schedule and leaf trim, the
 own checks of `make signoff`, and the hand-off sets of both levels of both
-grades with their spare lists and checks.
+grades with their spare lists and checks. For release 1.3: the rule in the
+interface and the patches of the RTL, model and testbench, review findings E1
+to E5, the ECO stage of both grades with its start check, the mask list
+against release 1.2's recorded GDS, the spare check with the change list, the
+ECO partitions signed off, and the ECO's hand-off sets.
 
 Open and not run:
 
