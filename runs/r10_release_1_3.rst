@@ -74,8 +74,9 @@ after the hand-off. Its first, made beside the partition's release run while
 The power is the top's own without the partitions', so that run did not find
 the partition's sign-off report. No input of either configuration changed
 between the two runs: the hashes that the partition's report holds match
-every file afterwards, and no final layout, view or report under
-``build/eco`` was written after the first run began. The cause was not
+every file afterwards, and no final layout, partition view or sign-off
+report under ``build/eco`` was written after the first run began (the
+hand-off wrote the top's own abstract, which the sign-off does not read). The cause was not
 found. The same layouts passed these checks in ``make signoff``, in the
 second release run and in the release run of run e03's build.
 
