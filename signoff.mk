@@ -14,7 +14,7 @@ GRADE_STEPS := channel-activ-budget channel-signoff top-activ-budget top-final t
     scan-shift-channel scan-shift-top xprop-netlist mask-list
 ECO_STEPS := channel-signoff eco-paths top-final eco-top-layout top-signoff top-signoff-scripts spare-check port-registers \
     eol-report density-report fill-timing top-antenna-strict abstract-antenna scan-shift-channel scan-shift-top \
-    xprop-rtl xprop-netlist mask-list
+    xprop-rtl xprop-netlist mask-list eco-early
 SIGNOFF_STEPS := $(GRADE_STEPS) abstract-antenna-bad test-port-registers test-trunk-check test-spare-check \
     test-density-checks test-mask-list xprop-rtl \
     $(foreach grade,$(GRADES),$(addprefix $(grade):,$(GRADE_STEPS))) \

@@ -99,3 +99,14 @@ $(CHANNEL)/handoff/epe_channel.masks.rpt: $(CHANNEL)/final/epe_channel.gds $(MAS
 $(TOP)/handoff/epe_top.masks.rpt: $(TOP)/final/epe_top.gds $(MASK_RECORD) scripts/mask_list.py
 	mkdir -p $(@D)
 	$(call mask_list,$<,$@,$@.log) || { tail -5 $@.log; exit 1; }
+
+# the sign-off's early checks of both ECO levels: constraints, exceptions and taps,
+# on the final layouts, since an ECO has no placement stage of its own
+.PHONY: eco-early
+eco-early: $(CHANNEL)/final/epe_channel.def $(TOP)/final/epe_top.def
+	status=0; \
+	signoff run -j $(THREADS) signoff/epe_channel$(CONFIG_SUFFIX).toml --early $(CHANNEL)/final/epe_channel.def \
+	    --out $(CHANNEL)/early || status=1; \
+	signoff run -j $(THREADS) signoff/epe_top$(CONFIG_SUFFIX).toml --early $(TOP)/final/epe_top.def \
+	    --out $(TOP)/early || status=1; \
+	exit $$status

@@ -412,3 +412,7 @@ Records of other kinds:
    * - r10_release_1_3
      - release 1.3: one ``make signoff`` of all eight configurations from a
        clean checkout, the ECO's release runs and both hand-offs
+   * - s02_eco_signoff_rows
+     - the ECO tops' frozen rows tried again, why run r10's first top release
+       run failed four more checks, and the early runs of the ECO
+       configurations

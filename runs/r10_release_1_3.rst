@@ -76,9 +76,12 @@ the partition's sign-off report. No input of either configuration changed
 between the two runs: the hashes that the partition's report holds match
 every file afterwards, and no final layout, partition view or sign-off
 report under ``build/eco`` was written after the first run began (the
-hand-off wrote the top's own abstract, which the sign-off does not read). The cause was not
-found. The same layouts passed these checks in ``make signoff``, in the
-second release run and in the release run of run e03's build.
+hand-off wrote the top's own abstract, which the sign-off does not read). The
+same layouts passed these checks in ``make signoff``, in the second release
+run and in the release run of run e03's build. The cause was found later (run
+s02): the top reads the partition's own sign-off from a folder beside its
+``--out``, and the partition's release run beside it was still running and
+had emptied its folder.
 
 Own checks of the ECO
 ---------------------

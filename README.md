@@ -42,9 +42,11 @@ Both ECO partitions give SIGNOFF PASS. Both ECO tops give SIGNOFF OPEN: every
 check passes but `frozen`, which stops because the top's final layout equals
 its start, and the goals that `frozen` measures. These stand in
 `signoff/pending` as faults of the sign-off command, with `make
-eco-top-layout` (the top's DEF equal to release 1.2's) in their place. The
-figures came out the same in runs e03 and r10 (r10 from a clean checkout);
-the table names run r10.
+eco-top-layout` (the top's DEF equal to release 1.2's) in their place. Tried
+again with the same version of the command (run s02), `frozen` stops alike on
+a byte copy of the start in another folder, and cannot read the start
+database. The figures came out the same in runs e03 and r10 (r10 from a
+clean checkout); the table names run r10.
 
 | target | specification | 140 MHz ECO | 160 MHz ECO | run |
 | --- | --- | --- | --- | --- |
@@ -166,7 +168,8 @@ density, Activ budget and antenna-area checks fail on a bad input. It prints a
 count of passed and failed steps. It then builds release 1.3's ECO of each grade from
 those layouts and runs the same sign-off and own checks on it, with the mask
 list, the worst paths through the new logic, the check that the top's layout
-is unchanged and the test that the ECO stops on a changed start. `make signoff
+is unchanged, the early checks on the ECO's final layouts and the test that
+the ECO stops on a changed start. `make signoff
 SIGNOFF_ARGS=--record` also renews the configurations' rows of
 `runs/signoff.csv`. A make call builds release 1.0 by default, the grade with
 `GRADE=g160`, and the ECO of either with `ECO=1`. `build/` holds every result
@@ -182,7 +185,10 @@ does the same for the ECO's sets in `build/eco/`, which add the change list
 and the mask list. `doc/integration.rst` describes the sets.
 
 The sign-off is the machine's `signoff` command, configured in `signoff/`;
-only SIGNOFF PASS counts as signed off. The team's synthesis,
+only SIGNOFF PASS counts as signed off. A top's sign-off finds its
+partition's own report in a folder beside its `--out`, so the release run
+(`signoff run --release`) of a partition must end before that of its top
+starts, with the two `--out` folders side by side. The team's synthesis,
 place-and-route, simulation and equivalence tools, their versions and the
 step each runs are listed in `tools/README.rst`.
 
@@ -201,7 +207,8 @@ step each runs are listed in `tools/README.rst`.
 ## Status
 
 Release 1.3 is the ECO of commit b3cf8fd on revision B of both grades; the
-commits after it add records and documents only. One `make signoff` of a
+commits after it add records, documents and the ECO's early step of `make
+signoff`, and change no layout. One `make signoff` of a
 clean checkout of that commit passed all 78 steps (run r10): SIGNOFF PASS at
 revision B's four configurations with release 1.2's final DEFs, SIGNOFF PASS
 at both ECO partitions, and SIGNOFF OPEN at both ECO tops, on the pending
@@ -268,5 +275,3 @@ Open and not run:
 - After release 1.3 the partition's reach to a complete spare cluster is
   224.5 um (140 MHz) and 257.7 um (160 MHz) against revision B's 150 um, as a
   metal-only change consumes spares by design; it is reported, not held.
-- The early sign-off of the four ECO configurations is not run; their
-  constraints are revision B's, which the early runs judge.
