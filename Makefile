@@ -39,6 +39,7 @@ endef
 include flow/channel/channel.mk
 include ci.mk
 include tests/tests.mk
+include tests/packet.mk
 include tests/trunk_check.mk
 include tests/spare_check.mk
 include tests/port_registers.mk
