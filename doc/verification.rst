@@ -321,6 +321,55 @@ are checked. The model counts from the last transition of every word, while
 the RTL counts from the kept edges. The two differ only after a word with
 more than two transitions, which has flagged already.
 
+Closing packets
+---------------
+
+A second, directed testbench, ``packet_close_tb`` (``tests/packet``), sends
+the packet cases that ``epe_tb`` leaves out and checks them against the same
+model and against the interface (Interface, Packets and Packet errors). Each
+case has its own 16-cycle reset, fresh table entries on its channel and
+descriptors 0 to 3 pointing at them, so that a run afterwards reads every
+entry that the case may have written.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - packet before the closing word
+     - closing words
+     - expected
+   * - a shape header alone
+     - ``SHAPE_WR``, ``DESC_WR``, ``START``, ``STOP``, a sample word on a first
+       word
+     - no error, the word acts
+   * - 1, 2 or 3 words of a group
+     - each of the five
+     - ``sh_err`` two edges after the closing word, the group not written, the
+       word acts
+   * - a complete group and 1 to 3 words of the next
+     - each of the five
+     - the complete group written, the rest as above
+   * - a descriptor packet, 3 words of a group or a complete group, then a
+       reserved tag or opcode (15, 0, 7)
+     - the reserved word, then payload words
+     - an error on the reserved word and on each payload word after it, no
+       table written
+
+Every cycle compares ``sh_data``, ``sh_run`` and ``sh_err`` of all channels
+with the model, and ``sh_err`` with the interface's rise two edges after the
+offending word on that channel alone. The decoder's own error
+(``dut.packet_err``) is compared with the model's for each word, because a
+payload word after a reserved word cannot show at the ports once ``sh_err``
+is set. The bench therefore runs on RTL only. A closing ``START`` and
+``STOP`` are checked on ``sh_run``, and a closing sample word must come out
+shaped. The 31 cases take 2,157 checked cycles.
+
+``make packet-close`` runs it on the RTL and on the patched sources of
+release 1.3, and ``make test-packet-close`` runs it on a copy of the decoder
+that no longer flags an incomplete group, where it must report failures. Both
+are steps of ``make ci``. In run s02 both passed, and the changed decoder
+gave 928 failed checks.
+
 Figures
 -------
 
@@ -339,8 +388,7 @@ carries random bits) and does not check ``scan_out``. It never closes an
 incomplete shape packet with a word that has an effect of its own (a table
 header, ``START``, ``STOP``, or a sample word on a run word), and never sends a
 payload word right after a reserved tag or reserved opcode with a packet open.
-The interface now states that the closing word acts and that a reserved word
-closes the packet, as the model does, but no run exercises these cases yet.
+The directed testbench of `Closing packets`_ covers these cases.
 
 Mutant survivors
 ----------------

@@ -414,5 +414,5 @@ Records of other kinds:
        clean checkout, the ECO's release runs and both hand-offs
    * - s02_eco_signoff_rows
      - the ECO tops' frozen rows tried again, why run r10's first top release
-       run failed four more checks, and the early runs of the ECO
-       configurations
+       run failed four more checks, the early runs of the ECO
+       configurations and the first runs of the directed packet testbench

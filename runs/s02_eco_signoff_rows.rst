@@ -1,5 +1,5 @@
-s02: the ECO tops' open rows, the release-run lookup and the early runs
-======================================================================
+s02: the ECO tops' open rows, the release-run lookup, early runs and closing packets
+====================================================================================
 
 These are sign-off runs on the layouts of run r10, rebuilt in a working
 build from release 1.2's layouts (same final DEFs, 8abedf39... and de7da19b...
@@ -120,3 +120,26 @@ partition's views) reads:
 The hand-off's view check (``make handoff-check``) times the partition
 through each view against its layout at that corner, and its test fails it on
 the slow view read at the fast corner (run r10).
+
+Closing packets
+---------------
+
+The directed testbench of the verification plan (Closing packets) was run by
+``make packet-close test-packet-close``::
+
+    packet-close: RTL
+    31 cases, 2157 cycles checked against the model
+    PACKET CLOSE PASS
+    packet-close: patched RTL and model of the ECO
+    31 cases, 2157 cycles checked against the model
+    PACKET CLOSE PASS
+
+    PACKET CLOSE FAIL: 928 failed checks
+    test-packet-close: the bench fails on the changed decoder, as it must
+
+The RTL, the model and the interface agreed in every case. Seeds 2 to 9 also
+passed on both source sets, and seven other changes to a copy of the decoder
+(the partial group written, a reserved tag or opcode not closing the packet,
+a payload with no packet open not flagged, and a closing ``START``, ``STOP``
+or table header ignored) each made the bench fail. Those copies were not
+kept, and only the first change is a make target.

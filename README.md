@@ -151,8 +151,10 @@ for release 1.1, both grades (runs r04, r06 and r07). Their figures:
 The test command is `make ci` (what `.ci/run` calls). It runs the
 sign-off command's lock, design, bench, coverage and mutant checks on both
 levels of both grades and of both grades' ECO (on the patched copies), the partition flow through scan stitching with the
-equivalence proof of its last netlist, the early sign-off of both levels and
-the floorplan check, in about six minutes.
+equivalence proof of its last netlist, the early sign-off of both levels,
+the floorplan check, and the directed packet testbench on the RTL and the
+ECO's patched sources with its test on a broken decoder, in about six
+minutes.
 
 `make signoff` rebuilds both levels of release 1.0 and then of the 160 MHz
 grade from a clean checkout to GDS, runs the whole sign-off of each level and
@@ -241,7 +243,10 @@ grades with their spare lists and checks. For release 1.3: the rule in the
 interface and the patches of the RTL, model and testbench, review findings E1
 to E5, the ECO stage of both grades with its start check, the mask list
 against release 1.2's recorded GDS, the spare check with the change list, the
-ECO partitions signed off, and the ECO's hand-off sets.
+ECO partitions signed off, the ECO's hand-off sets and the early checks
+of its four configurations (run s02). The directed packet testbench covers
+packets closed by acting words and payload after reserved words, on both the
+RTL and the patched sources (run s02).
 
 Open and not run:
 
@@ -264,8 +269,6 @@ Open and not run:
 - The hand-off SDCs give each port budget against a reference register
   chosen at the slow corner, which can lie a few ps from the fast corner's
   mean (`doc/integration.rst`).
-- The testbench never closes an incomplete shape packet with an acting word
-  (`doc/verification.rst`).
 - Release 1.3's tops are not signed off: the sign-off's `frozen` check
   stops on a start equal to the final layout, which the ECO's unchanged top
   is, and the goals `cells_added`, `cells_removed` and `cells_moved` that it
