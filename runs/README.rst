@@ -416,3 +416,7 @@ Records of other kinds:
      - the ECO tops' frozen rows tried again, why run r10's first top release
        run failed four more checks, the early runs of the ECO
        configurations and the first runs of the directed packet testbench
+   * - r11_clean_signoff
+     - release 1.3 with the ECO's early step: one ``make signoff`` of all eight
+       configurations from a clean checkout (80 steps), the ECO's release runs
+       in order, partition before top, and both hand-offs

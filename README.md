@@ -45,8 +45,8 @@ its start, and the goals that `frozen` measures. These stand in
 eco-top-layout` (the top's DEF equal to release 1.2's) in their place. Tried
 again with the same version of the command (run s02), `frozen` stops alike on
 a byte copy of the start in another folder, and cannot read the start
-database. The figures came out the same in runs e03 and r10 (r10 from a
-clean checkout); the table names run r10.
+database. The figures came out the same in runs e03, r10 and r11 (r10 and
+r11 from clean checkouts); the table names run r10.
 
 | target | specification | 140 MHz ECO | 160 MHz ECO | run |
 | --- | --- | --- | --- | --- |
@@ -208,17 +208,18 @@ step each runs are listed in `tools/README.rst`.
 
 ## Status
 
-Release 1.3 is the ECO of commit b3cf8fd on revision B of both grades; the
-commits after it add records, documents and the ECO's early step of `make
-signoff`, and change no layout. One `make signoff` of a
-clean checkout of that commit passed all 78 steps (run r10): SIGNOFF PASS at
-revision B's four configurations with release 1.2's final DEFs, SIGNOFF PASS
-at both ECO partitions, and SIGNOFF OPEN at both ECO tops, on the pending
-rows of the `frozen` check and its goals alone. The release runs pass at both
-ECO partitions and fail at both ECO tops on the same rows, since a release
-may leave nothing open. The ECO's hand-off sets and checks passed on that
-build. The ECO partitions' final DEFs have SHA-256 8abedf39... (140 MHz) and
-de7da19b... (160 MHz), and the tops' are release 1.2's. Release 1.3 is
+Release 1.3 is the ECO of commit b3cf8fd on revision B of both grades. The
+commits after it add the ECO's early step of `make signoff`, the directed
+packet testbench, records and documents, and change no layout. One `make
+signoff` of a clean checkout of commit a347b84 passed all 80 steps (run r11),
+as one of b3cf8fd passed its 78 (run r10): SIGNOFF PASS at revision B's four
+configurations with release 1.2's final DEFs, SIGNOFF PASS at both ECO
+partitions, and SIGNOFF OPEN at both ECO tops, on the pending rows of the
+`frozen` check and its goals alone. The release runs pass at both ECO
+partitions and fail at both ECO tops on the same rows, since a release may
+leave nothing open. The hand-off sets and checks of both revisions passed on
+that build. The ECO partitions' final DEFs have SHA-256 8abedf39... (140 MHz)
+and de7da19b... (160 MHz), and the tops' are release 1.2's. Release 1.3 is
 therefore signed off at its partitions and not at its tops.
 
 Release 1.2 is the layout of commit 2b36e60: base revision B of both grades.
