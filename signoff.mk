@@ -18,7 +18,7 @@ ECO_STEPS := channel-signoff eco-paths top-final eco-top-layout top-signoff top-
 SIGNOFF_STEPS := $(GRADE_STEPS) abstract-antenna-bad test-port-registers test-trunk-check test-spare-check \
     test-density-checks test-mask-list xprop-rtl \
     $(foreach grade,$(GRADES),$(addprefix $(grade):,$(GRADE_STEPS))) \
-    $(addprefix eco:,$(ECO_STEPS)) eco:test-eco-start \
+    $(addprefix eco:,$(ECO_STEPS)) eco:test-eco-start eco:test-eco-top-layout \
     $(foreach grade,$(GRADES),$(addprefix $(grade)-eco:,$(ECO_STEPS)))
 
 .PHONY: top-signoff

@@ -40,12 +40,31 @@ $(TOP_ROUTED): $(TOP)/start/key
 	    || { echo "eco: the top's start layout has the DEF hash $$hash, not the release's"; exit 1; }
 	cp $(BASE_TOP)/final/epe_top.odb $@
 
-# the top keeps its layout: its final DEF must still be the release's
+# the top keeps its layout: its final DEF must still be the release's. the ECO tops'
+# configurations have no frozen table, so this check alone holds the top unchanged
+ECO_TOP_DEF ?= $(TOP)/final/epe_top.def
+
 .PHONY: eco-top-layout
-eco-top-layout: $(TOP)/final/epe_top.def
+eco-top-layout: $(ECO_TOP_DEF)
 	hash=$$(sha256sum < $< | cut -d ' ' -f 1); \
 	echo "eco: top layout $$hash"; \
 	test "$$hash" = "$(call release_hash,epe_top)" || { echo "eco: the top's layout changed"; exit 1; }
+
+# the top-layout check must fail on the top's final DEF with one logic cell moved by
+# one site
+ECO_TOP_BAD := $(TESTS_OUT)/eco_top_moved
+
+.PHONY: test-eco-top-layout
+test-eco-top-layout: $(TOP)/final/epe_top.def
+	rm -rf $(ECO_TOP_BAD) && mkdir -p $(ECO_TOP_BAD)
+	python3 tests/cases/eco_top_moved.py --def $< --out $(ECO_TOP_BAD)/epe_top.def
+	status=0; \
+	$(MAKE) --no-print-directory eco-top-layout ECO_TOP_DEF=$(ECO_TOP_BAD)/epe_top.def \
+	    > $(ECO_TOP_BAD)/check.log 2>&1 || status=$$?; \
+	test $$status -ne 0 || { echo "test-eco-top-layout: the check passed a top with a moved cell"; exit 1; }; \
+	grep -x "eco: the top's layout changed" $(ECO_TOP_BAD)/check.log \
+	    || { echo "test-eco-top-layout: the check failed, but not on the layout"; cat $(ECO_TOP_BAD)/check.log; exit 1; }
+	@echo "test-eco-top-layout: the check fails on a top with a moved cell"
 
 # the rest of the top's checks read revision B's placed partition, which the ECO keeps
 PARTITION_PLACED := $(BASE_CHANNEL)/9_detail_place/9_detail_place.odb

@@ -15,12 +15,11 @@ synth = "$base/epe_top/1_synth/epe_top.v"
 def = "$build/epe_top/final/epe_top.def"
 gds = "$build/epe_top/final/epe_top.gds"
 
-# the start is revision B's final layout of this grade, which the top keeps whole. only
-# the partition inside it changes
-[frozen]
-start = "$base/epe_top/final/epe_top.def"
-keep = ["netlist", "placement", "clock_tree", "base_layers", "pins", "pin_order", "outline"]
-reason = "release 1.3 changes the partition by metal alone, and the top not at all"
+# no [frozen] table and no cell goals: the ECO changes the partition alone, so the top's
+# final layout is revision B's, and a comparison of a layout with itself proves nothing.
+# this configuration signs off the top around the ECO partition's abstract, GDS and
+# timing views. the partition's configuration holds the ECO's frozen layers and cells,
+# and make eco-top-layout holds the top's final DEF at release 1.2's SHA-256
 
 # the kit's extra rules run on every sign-off of the merged die, in about eight minutes.
 # a release leaves them out above 10,000 cells. the density rules are judged here, on
@@ -61,16 +60,3 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[goal]]
 figure = "period_ns"
 max = 6.250
-
-# a metal-only change: no cell added, removed or moved
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0

@@ -90,7 +90,12 @@ TOP_GDS_CELLS = $(FLOW_HOME)/platforms/ihp-sg13g2/gds/sg13g2_stdcell.gds \
     $(abspath $(TOP_PARTITION_GDS))
 TOP_LEFS = $(shell echo 'source flow/common/kit.tcl; puts [kit_lefs]' | tclsh) $(abspath $(TOP_PARTITION_VIEWS)/epe_channel.lef)
 
-$(TOP)/final/epe_top.gds: $(TOP)/final/epe_top.def $(TOP_PARTITION_GDS) scripts/def_to_gds.py scripts/device_fill.py
+# the stream is redone when the content of what it reads changes, not its date
+$(TOP)/final/gds.key: $(TOP)/final/epe_top.def $(TOP_PARTITION_GDS) scripts/def_to_gds.py scripts/device_fill.py \
+    $(TOP_GDS_CELLS) FORCE
+	$(call write_key)
+
+$(TOP)/final/epe_top.gds: $(TOP)/final/gds.key
 	$(call stream,$(@D),epe_top.def,epe_top.routed.gds,$(TOP_LEFS),$(TOP_GDS_CELLS))
 	$(call device_fill,$(@D),epe_top.def,epe_top.routed.gds,epe_top.gds)
 	rm $(@D)/epe_top.routed.gds
