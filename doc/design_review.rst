@@ -439,3 +439,21 @@ checks and against the spares in reach.
        revision B configurations keep the frozen bench.
      - The bench of the four ECO configurations on the RTL and both
        netlists, run r10. One expectation changes (``+test=edges``).
+   * - E6
+     - The ECO tops' configurations carried a ``[frozen]`` table that keeps
+       the whole top, with revision B's final top layout as its start, and
+       goals of no cell added, removed or moved. The ECO leaves that layout
+       byte-equal (DEF 33bc6726... at 140 MHz, 295f618b... at 160 MHz), so
+       the start is the final layout, the sign-off's ``frozen`` check stops
+       with "frozen.start is the final layout itself", and both ECO tops
+       stay SIGNOFF OPEN (runs r10, s02 and r11). The check is right: a level
+       that the ECO does not change has no change to compare.
+     - medium
+     - The ``[frozen]`` table and the cell goals stand in the ECO
+       partitions' configurations only. The ECO tops' configurations sign
+       off the top around the ECO partition's abstract, GDS and timing
+       views, and ``make eco-top-layout`` holds the top's final DEF at
+       release 1.2's SHA-256. The pending rows of the ECO tops are removed.
+     - Both ECO tops' sign-off in one clean ``make signoff``, run r12, and
+       ``make ECO=1 test-eco-top-layout``, in which the top-layout check
+       fails on the top's final DEF with one logic cell moved by one site.

@@ -707,6 +707,15 @@ are those of revision B, and the top's layout is revision B's to the byte
 (its DEF hash is release 1.2's). The four partition instances take the
 changed partition's GDS.
 
+The partition's sign-off under the ECO (``epe_channel-eco`` and
+``epe_channel-g160-eco``) compares its final layout with revision B's and
+gives the cells added, removed and moved, all zero, as its ``frozen``
+figures. The top's sign-off under the ECO (``epe_top-eco`` and
+``epe_top-g160-eco``) is the top's sign-off around the changed partition's
+abstract, GDS and timing views, with no comparison of its own layout, which
+would compare it with itself. ``make ECO=1 eco-top-layout`` holds the top's
+final DEF at release 1.2's SHA-256 instead, and fails on any other.
+
 ``make ECO=1 handoff`` (both grades) writes the ECO's sets into
 ``build/eco/handoff/`` and ``build/eco/g160/handoff/``, beside revision B's
 in ``build/handoff/`` and ``build/g160/handoff/``, with the files of

@@ -420,3 +420,8 @@ Records of other kinds:
      - release 1.3 with the ECO's early step: one ``make signoff`` of all eight
        configurations from a clean checkout (80 steps), the ECO's release runs
        in order, partition before top, and both hand-offs
+   * - r12_release_1_3
+     - release 1.3 signed off: the ECO tops without a frozen table, one
+       ``make signoff`` of all eight configurations from a clean checkout
+       (81 steps, all SIGNOFF PASS), the ECO's four release runs, the ECO
+       tops' record rows and both hand-offs

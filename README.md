@@ -35,33 +35,34 @@ copies; `make ECO=1` (and `make ECO=1 GRADE=g160`) builds the ECO into
 `build/eco/` from revision B's final layouts, and only from a start whose DEF
 hash is release 1.2's. It is signed off under four configurations of its own
 (`epe_channel-eco`, `epe_top-eco`, `epe_channel-g160-eco`,
-`epe_top-g160-eco`) with revision B's locked limits, port budgets and period,
-a `[frozen]` table each and goals of no cell added, removed or moved.
+`epe_top-g160-eco`) with revision B's locked limits, port budgets and period.
+The partitions' configurations carry a `[frozen]` table against revision B's
+final partition layout and goals of no cell added, removed or moved. The tops'
+configurations sign off the top around the ECO partition's abstract, GDS and
+timing views, with no `[frozen]` table, since the top's final layout is
+revision B's and a comparison of a layout with itself proves nothing (design
+review, E6); `make eco-top-layout` holds the top's final DEF at release 1.2's
+SHA-256 and is seen to fail on a DEF with one cell moved by one site.
 
-Both ECO partitions give SIGNOFF PASS. Both ECO tops give SIGNOFF OPEN: every
-check passes but `frozen`, which stops because the top's final layout equals
-its start, and the goals that `frozen` measures. These stand in
-`signoff/pending` as faults of the sign-off command, with `make
-eco-top-layout` (the top's DEF equal to release 1.2's) in their place. Tried
-again with the same version of the command (run s02), `frozen` stops alike on
-a byte copy of the start in another folder, and cannot read the start
-database. The figures came out the same in runs e03, r10 and r11 (r10 and
-r11 from clean checkouts); the table names run r10.
+All four give SIGNOFF PASS from one `make signoff` of a clean checkout (run
+r12), and all four pass `signoff run --release` on that build. The figures
+came out the same in runs e03, r10, r11 and r12 (r10 to r12 from clean
+checkouts); the table names run r12.
 
 | target | specification | 140 MHz ECO | 160 MHz ECO | run |
 | --- | --- | --- | --- | --- |
-| short-pulse rule | pulses under 8 samples flag `sh_err`, within and across words, not after reset or a STOP and START | `+test=short` and the changed `+test=edges` pass on the patched RTL and both ECO netlists | the same | r10 |
-| setup, end of life | met at the slow corner | +0.660 ns partition, +2.353 ns top; flat +0.660 ns | +0.207 ns partition, +1.538 ns top; flat +0.205 ns | r10 |
-| hold, end of life | fast corner | +0.129 ns partition, +0.131 ns top; flat +0.129 ns | +0.102 ns partition, +0.057 ns top; flat +0.102 ns | r10 |
-| paths through the new logic | | setup +3.757 ns, hold +0.182 ns | setup +2.935 ns, hold +0.192 ns | r10 |
-| port registers | within 2% of the period | 0.102 ns partition (1,130 registers in mode shift), 0.064 ns top, of 0.143 ns | 0.069 ns partition, 0.049 ns top, of 0.125 ns | r10 |
-| clock trunks | Metal4 and Metal5, double width | 75 partition trunk nets, 0 faults | 76, 0 faults | r10 |
-| masks | no change below Metal1 against release 1.2's recorded GDS | 13 layers changed, all Metal1 to Metal5 and Via1 to Via4 wires and metal fill; 0 base layers | the same | r10 |
-| cells | none added, removed or moved | 0, 0, 0 in the partition (sign-off); top DEF byte-equal | the same | r10 |
-| spares used | fewest and nearest clusters | 34 of clusters 15, 16, 17, 18; 16 clusters left complete, their reach 224.5 um | 34 of clusters 11, 15, 16, 17; reach 257.7 um | r10 |
+| short-pulse rule | pulses under 8 samples flag `sh_err`, within and across words, not after reset or a STOP and START | `+test=short` and the changed `+test=edges` pass on the patched RTL and both ECO netlists | the same | r12 |
+| setup, end of life | met at the slow corner | +0.660 ns partition, +2.353 ns top; flat +0.660 ns | +0.207 ns partition, +1.538 ns top; flat +0.205 ns | r12 |
+| hold, end of life | fast corner | +0.129 ns partition, +0.131 ns top; flat +0.129 ns | +0.102 ns partition, +0.057 ns top; flat +0.102 ns | r12 |
+| paths through the new logic | | setup +3.757 ns, hold +0.182 ns | setup +2.935 ns, hold +0.192 ns | r12 |
+| port registers | within 2% of the period | 0.102 ns partition (1,130 registers in mode shift), 0.064 ns top, of 0.143 ns | 0.069 ns partition, 0.049 ns top, of 0.125 ns | r12 |
+| clock trunks | Metal4 and Metal5, double width | 75 partition trunk nets, 0 faults | 76, 0 faults | r12 |
+| masks | no change below Metal1 against release 1.2's recorded GDS | 13 layers changed, all Metal1 to Metal5 and Via1 to Via4 wires and metal fill; 0 base layers | the same | r12 |
+| cells | none added, removed or moved | 0, 0, 0 in the partition, the sign-off's `frozen` figures; the top's DEF byte-equal to release 1.2's (`make eco-top-layout`) | the same | r12 |
+| spares used | fewest and nearest clusters | 34 of clusters 15, 16, 17, 18; 16 clusters left complete, their reach 224.5 um | 34 of clusters 11, 15, 16, 17; reach 257.7 um | r12 |
 | latency, throughput | 10 cycles, 16 samples per clock | 10 and 16 | 10 and 16 | bench |
-| DRC, LVS, antennas | clean | clean, extra DRC rules at the top; strict antenna reading 200.0 | clean; 199.8 | r10 |
-| static IR drop, power | 2% in all | 0.042% + 0.217%; 103.9 mW | 0.050% + 0.218%; 118.8 mW | r10 |
+| DRC, LVS, antennas | clean | clean, extra DRC rules at the top; strict antenna reading 200.0 | clean; 199.8 | r12 |
+| static IR drop, power | 2% in all | 0.042% + 0.217%; 103.9 mW | 0.050% + 0.218%; 118.8 mW | r12 |
 
 ### Release 1.2
 
@@ -170,8 +171,9 @@ density, Activ budget and antenna-area checks fail on a bad input. It prints a
 count of passed and failed steps. It then builds release 1.3's ECO of each grade from
 those layouts and runs the same sign-off and own checks on it, with the mask
 list, the worst paths through the new logic, the check that the top's layout
-is unchanged, the early checks on the ECO's final layouts and the test that
-the ECO stops on a changed start. `make signoff
+is unchanged, the early checks on the ECO's final layouts, the test that
+the ECO stops on a changed start and the test that the top-layout check
+fails on the top's DEF with one cell moved. `make signoff
 SIGNOFF_ARGS=--record` also renews the configurations' rows of
 `runs/signoff.csv`. A make call builds release 1.0 by default, the grade with
 `GRADE=g160`, and the ECO of either with `ECO=1`. `build/` holds every result
@@ -188,9 +190,11 @@ and the mask list. `doc/integration.rst` describes the sets.
 
 The sign-off is the machine's `signoff` command, configured in `signoff/`;
 only SIGNOFF PASS counts as signed off. A top's sign-off finds its
-partition's own report in a folder beside its `--out`, so the release run
-(`signoff run --release`) of a partition must end before that of its top
-starts, with the two `--out` folders side by side. The team's synthesis,
+partition's own report in a folder beside its `--out` (the 160 MHz ECO top's
+configuration names it), so the release run (`signoff run --release`) of a
+partition must end before that of its top starts, with the two `--out`
+folders side by side, and any other run of a top with an `--out` of its own
+(`--record`, for one) needs its partition's run beside it too (run r12). The team's synthesis,
 place-and-route, simulation and equivalence tools, their versions and the
 step each runs are listed in `tools/README.rst`.
 
@@ -208,19 +212,17 @@ step each runs are listed in `tools/README.rst`.
 
 ## Status
 
-Release 1.3 is the ECO of commit b3cf8fd on revision B of both grades. The
-commits after it add the ECO's early step of `make signoff`, the directed
-packet testbench, records and documents, and change no layout. One `make
-signoff` of a clean checkout of commit a347b84 passed all 80 steps (run r11),
-as one of b3cf8fd passed its 78 (run r10): SIGNOFF PASS at revision B's four
-configurations with release 1.2's final DEFs, SIGNOFF PASS at both ECO
-partitions, and SIGNOFF OPEN at both ECO tops, on the pending rows of the
-`frozen` check and its goals alone. The release runs pass at both ECO
-partitions and fail at both ECO tops on the same rows, since a release may
-leave nothing open. The hand-off sets and checks of both revisions passed on
-that build. The ECO partitions' final DEFs have SHA-256 8abedf39... (140 MHz)
-and de7da19b... (160 MHz), and the tops' are release 1.2's. Release 1.3 is
-therefore signed off at its partitions and not at its tops.
+Release 1.3 is the ECO of commit b3cf8fd on revision B of both grades, and
+is signed off. Commit 309b8cb signs off the ECO tops as the top around the
+ECO partition (design review, E6) and changes no layout; the commits after
+it add the renewed record rows and documents only. One `make signoff` of a
+clean checkout of commit 309b8cb passed all 81 steps with SIGNOFF PASS at
+all eight configurations, the four ECO configurations passed `signoff run
+--release` on that build, each partition's run ended before its top's, and
+the hand-off sets and checks of both revisions passed (run r12). The final
+DEFs are those of runs r10 and r11: the ECO partitions' have SHA-256
+8abedf39... (140 MHz) and de7da19b... (160 MHz), and the tops' are release
+1.2's. `signoff/pending` holds no row.
 
 Release 1.2 is the layout of commit 2b36e60: base revision B of both grades.
 The commits after it add the renewed record rows and documents only. One
@@ -243,9 +245,11 @@ own checks of `make signoff`, and the hand-off sets of both levels of both
 grades with their spare lists and checks. For release 1.3: the rule in the
 interface and the patches of the RTL, model and testbench, review findings E1
 to E5, the ECO stage of both grades with its start check, the mask list
-against release 1.2's recorded GDS, the spare check with the change list, the
-ECO partitions signed off, the ECO's hand-off sets and the early checks
-of its four configurations (run s02). The directed packet testbench covers
+against release 1.2's recorded GDS, the spare check with the change list, all
+four ECO configurations signed off and passing their release runs, with the
+top's unchanged layout held by the own check and its fail-once case (run
+r12), review finding E6, the ECO's hand-off sets and the early checks of its
+four configurations (runs s02 and r12). The directed packet testbench covers
 packets closed by acting words and payload after reserved words, on both the
 RTL and the patched sources (run s02).
 
@@ -270,12 +274,6 @@ Open and not run:
 - The hand-off SDCs give each port budget against a reference register
   chosen at the slow corner, which can lie a few ps from the fast corner's
   mean (`doc/integration.rst`).
-- Release 1.3's tops are not signed off: the sign-off's `frozen` check
-  stops on a start equal to the final layout, which the ECO's unchanged top
-  is, and the goals `cells_added`, `cells_removed` and `cells_moved` that it
-  measures are missing with it. Both stand in `signoff/pending` with the
-  reason 'tool:'; `make eco-top-layout` (the top's DEF byte-equal to release
-  1.2's) stands in.
 - After release 1.3 the partition's reach to a complete spare cluster is
   224.5 um (140 MHz) and 257.7 um (160 MHz) against revision B's 150 um, as a
   metal-only change consumes spares by design; it is reported, not held.
