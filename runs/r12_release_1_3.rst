@@ -126,6 +126,16 @@ Hand-off
 handoff-check`` passed. Each revision B set holds 25 files and each ECO set
 28, with their manifests, as in run r11.
 
+Rules that rerun on file dates
+------------------------------
+
+After this run, on the working build, ``make top-final handoff`` was run
+once to bring it up to date and once more after every tracked file had been
+touched. The second call made only the top's list of antenna nets again, at
+both grades (``antenna nets: 0 gate pins break a rule``); the GDS stream, now
+keyed, was not redone. That rule is left as it is, since changing the flow
+after this run would leave the run's commit behind; the README lists it.
+
 Not run
 -------
 

@@ -222,7 +222,7 @@ all eight configurations, the four ECO configurations passed `signoff run
 the hand-off sets and checks of both revisions passed (run r12). The final
 DEFs are those of runs r10 and r11: the ECO partitions' have SHA-256
 8abedf39... (140 MHz) and de7da19b... (160 MHz), and the tops' are release
-1.2's. `signoff/pending` holds no row.
+1.2's. No pending row remains (`signoff/pending` is gone).
 
 Release 1.2 is the layout of commit 2b36e60: base revision B of both grades.
 The commits after it add the renewed record rows and documents only. One
@@ -274,6 +274,13 @@ Open and not run:
 - The hand-off SDCs give each port budget against a reference register
   chosen at the slow corner, which can lie a few ps from the fast corner's
   mean (`doc/integration.rst`).
+- After a fresh checkout, the top's list of antenna nets
+  (`9_detail_route/antenna_nets.txt`) is made again on its script's file
+  date, in seconds; the fill stage that reads it reruns only on a change of
+  its content. It also does not list the partition's abstract among its
+  inputs. Seen on the working build with every tracked file touched (run
+  r12's notes); the top's GDS stream, which reran in the same way, now has a
+  content key.
 - After release 1.3 the partition's reach to a complete spare cluster is
   224.5 um (140 MHz) and 257.7 um (160 MHz) against revision B's 150 um, as a
   metal-only change consumes spares by design; it is reported, not held.
