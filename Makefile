@@ -13,16 +13,7 @@ export GRADE
 BUILD := build$(if $(GRADE),/$(GRADE))
 GRADE_SUFFIX := $(if $(GRADE),_$(GRADE))
 
-# release 1.3 of a grade with ECO=1: the metal-only ECO on that grade's revision B, in
-# folders of its own, with the patched sources and its own sign-off configurations
-ECO ?=
-export ECO
-BASE_BUILD := $(BUILD)
-CONFIG_SUFFIX := $(GRADE_SUFFIX)$(if $(ECO),_eco)
-ifdef ECO
-BUILD := build/eco$(if $(GRADE),/$(GRADE))
-include eco/eco_sources.mk
-endif
+CONFIG_SUFFIX := $(GRADE_SUFFIX)
 CHANNEL_SDC_FUNC := constraints/epe_channel$(GRADE_SUFFIX).func.sdc
 TOP_SDC_FUNC := constraints/epe_top$(GRADE_SUFFIX).func.sdc
 -include flow/top/top.mk
@@ -44,10 +35,7 @@ include tests/trunk_check.mk
 include tests/spare_check.mk
 include tests/port_registers.mk
 include signoff.mk
-include tests/mask_list.mk
-ifdef ECO
-include eco/eco.mk
-endif
+include tests/mask_record.mk
 include handoff.mk
 
 # the top's netlist, where the top's own flow does not make it

@@ -2,7 +2,7 @@
 
 CI_OUT := build/ci
 CI_STEPS := tool-check bench-epe_channel bench-epe_top bench-epe_channel_g160 bench-epe_top_g160 \
-    bench-epe_channel_eco bench-epe_top_eco bench-epe_channel_g160_eco bench-epe_top_g160_eco ci-channel early \
+    ci-channel early \
     check-floorplan packet-close test-packet-close
 
 # function checks of each level and grade: lock, design description, bench, coverage and
@@ -11,12 +11,6 @@ CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: bench-epe_channel bench-epe_top bench-epe_channel_g160 bench-epe_top_g160
 bench-epe_channel bench-epe_top bench-epe_channel_g160 bench-epe_top_g160:
-	signoff run -j 4 signoff/$(@:bench-%=%).toml --only $(CI_CHECKS) --out $(CI_OUT)/$(@:bench-%=%)
-
-# the same of release 1.3's configurations, on the patched copies of the sources
-.PHONY: bench-epe_channel_eco bench-epe_top_eco bench-epe_channel_g160_eco bench-epe_top_g160_eco
-bench-epe_channel_eco bench-epe_top_eco bench-epe_channel_g160_eco bench-epe_top_g160_eco:
-	$(MAKE) --no-print-directory ECO=1 eco-sources
 	signoff run -j 4 signoff/$(@:bench-%=%).toml --only $(CI_CHECKS) --out $(CI_OUT)/$(@:bench-%=%)
 
 .PHONY: ci

@@ -43,14 +43,13 @@ $(eval $(call spare_list,$(CHANNEL),epe_channel))
 $(eval $(call spare_list,$(TOP),epe_top))
 
 # what each level hands off: GDS, abstract, timing views, netlist, parasitics,
-# constraints and the spare list, and an ECO's change and mask lists. the top's GDS
-# holds the partition's
+# constraints and the spare list. the top's GDS holds the partition's
 # $(call handoff_files,FOLDER,LEVEL)
 handoff_files = $(1)/final/$(2).gds $(1)/abstract/$(2).lef $(1)/handoff/$(2).v \
     $(foreach corner,$(HANDOFF_CORNERS),$(1)/abstract/$(2)_$(corner).lib $(1)/handoff/$(2)_$(corner).spef) \
     $(foreach mode,func shift,$(1)/handoff/$(2).$(mode).sdc) $(1)/handoff/$(2).spares.txt
-HANDOFF_CHANNEL := $(call handoff_files,$(CHANNEL),epe_channel) $(ECO_HANDOFF_CHANNEL)
-HANDOFF_TOP := $(call handoff_files,$(TOP),epe_top) $(ECO_HANDOFF_TOP)
+HANDOFF_CHANNEL := $(call handoff_files,$(CHANNEL),epe_channel)
+HANDOFF_TOP := $(call handoff_files,$(TOP),epe_top)
 HANDOFF_NAMES := $(addprefix epe_channel/,$(notdir $(HANDOFF_CHANNEL))) $(addprefix epe_top/,$(notdir $(HANDOFF_TOP))) \
     eol_derate.tcl
 

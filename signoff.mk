@@ -6,20 +6,14 @@ SIGNOFF_ARGS ?=
 export SIGNOFF_ARGS
 
 # the steps of one grade, run for release 1.0 and then, as GRADE:STEP, for each further
-# grade. the ECO of each grade follows as eco:STEP and GRADE-eco:STEP. its partition
-# replaces the Activ budgets by the mask list, since it keeps every base layer
+# grade
 GRADES := g160
 GRADE_STEPS := channel-activ-budget channel-signoff top-activ-budget top-final top-signoff top-signoff-scripts \
     spare-check port-registers eol-report density-report fill-timing top-antenna-strict abstract-antenna \
-    scan-shift-channel scan-shift-top xprop-netlist mask-list
-ECO_STEPS := channel-signoff eco-paths top-final eco-top-layout top-signoff top-signoff-scripts spare-check port-registers \
-    eol-report density-report fill-timing top-antenna-strict abstract-antenna scan-shift-channel scan-shift-top \
-    xprop-rtl xprop-netlist mask-list eco-early
+    scan-shift-channel scan-shift-top xprop-netlist
 SIGNOFF_STEPS := $(GRADE_STEPS) abstract-antenna-bad test-port-registers test-trunk-check test-spare-check \
-    test-density-checks test-mask-list xprop-rtl \
-    $(foreach grade,$(GRADES),$(addprefix $(grade):,$(GRADE_STEPS))) \
-    $(addprefix eco:,$(ECO_STEPS)) eco:test-eco-start eco:test-eco-top-layout \
-    $(foreach grade,$(GRADES),$(addprefix $(grade)-eco:,$(ECO_STEPS)))
+    test-density-checks xprop-rtl \
+    $(foreach grade,$(GRADES),$(addprefix $(grade):,$(GRADE_STEPS)))
 
 .PHONY: top-signoff
 top-signoff: top-final
@@ -30,10 +24,9 @@ signoff:
 	@passed=0; failed=0; \
 	for step in $(SIGNOFF_STEPS); do \
 	  echo "signoff: $$step"; \
-	  grade=; eco=; target=$$step; \
+	  grade=; target=$$step; \
 	  case $$step in *:*) grade=$${step%%:*}; target=$${step#*:};; esac; \
-	  case $$grade in eco) grade=; eco=1;; *-eco) grade=$${grade%-eco}; eco=1;; esac; \
-	  if $(MAKE) --no-print-directory GRADE=$$grade ECO=$$eco $$target; then \
+	  if $(MAKE) --no-print-directory GRADE=$$grade $$target; then \
 	    passed=$$((passed + 1)); echo "signoff: $$step passed"; \
 	  else \
 	    failed=$$((failed + 1)); echo "signoff: $$step FAILED"; \
@@ -43,12 +36,10 @@ signoff:
 	test $$failed -eq 0
 
 # the spare cells of both levels' final layouts: their ties and loads, complete clusters
-# within reach of every cell, fixed and dont_touch, and none on a scan chain. an ECO's
-# partition may use the spares of its change list alone. the reports are removed first
-# so that a stale one never passes
+# within reach of every cell, fixed and dont_touch, and none on a scan chain. the reports
+# are removed first so that a stale one never passes
 # $(call spare_check,DB,LEVEL,REPORT,LOG,LIST): LIST, where given, takes the hand-off list
 spare_check = $(TOP_ENV) CHECK_DB=$(1) LEVEL=$(2) REPORT=$(3) $(if $(5),LIST=$(5)) \
-    $(if $(and $(ECO),$(filter epe_channel,$(2))),CHANGE_LIST=$(CHANNEL_CHANGES)) \
     $(call layout,scripts/check_spares.tcl,$(4))
 
 .PHONY: spare-check

@@ -24,7 +24,7 @@
     "inc": ["tb", "model"],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload +seed=1", "+test=tables +seed=2", "+test=restart +seed=3", "+test=run_end +seed=4", "+test=streams +seed=5", "+test=edges +seed=6", "+test=errors +seed=7", "+test=reset +seed=8", "+test=random +seed=9", "+test=random +seed=10"]
+    "plusargs": ["+test=workload +seed=1", "+test=tables +seed=2", "+test=restart +seed=3", "+test=run_end +seed=4", "+test=streams +seed=5", "+test=edges +seed=6", "+test=errors +seed=7", "+test=reset +seed=8", "+test=random +seed=9", "+test=random +seed=10", "+test=short +seed=11"]
   },
   "spec": "doc/specification.rst",
   "model": "model/epe_model.sv",

@@ -26,6 +26,7 @@ module epe_channel (
   wire        edge_run;
   wire        edge_first;
   wire        edge_error;
+  wire        edge_short;
   wire [1:0]  edge_valid;
   wire [1:0]  edge_rise;
   wire [3:0]  edge_lane0;
@@ -97,7 +98,8 @@ module epe_channel (
     .edge_rise  (edge_rise),
     .edge_lane0 (edge_lane0),
     .edge_lane1 (edge_lane1),
-    .edge_index (edge_index)
+    .edge_index (edge_index),
+    .edge_short (edge_short)
   );
 
   // P3 and P4
@@ -108,6 +110,7 @@ module epe_channel (
     .edge_run   (edge_run),
     .edge_first (edge_first),
     .edge_error (edge_error),
+    .edge_short (edge_short),
     .edge_valid (edge_valid),
     .edge_rise  (edge_rise),
     .edge_lane0 (edge_lane0),

@@ -5,6 +5,7 @@ module epe_desc_fetch (
   input  wire        edge_run,
   input  wire        edge_first,
   input  wire        edge_error,
+  input  wire        edge_short,
   input  wire [1:0]  edge_valid,
   input  wire [1:0]  edge_rise,
   input  wire [3:0]  edge_lane0,
@@ -81,7 +82,7 @@ module epe_desc_fetch (
     end else begin
       latch_run_q <= edge_run;
       latch_first_q <= edge_first;
-      latch_error_q <= edge_error;
+      latch_error_q <= edge_error | edge_short;
       latch_valid_q <= edge_valid;
       latch_rise_q <= edge_rise;
     end

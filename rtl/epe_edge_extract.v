@@ -12,7 +12,8 @@ module epe_edge_extract (
   output reg  [1:0]  edge_rise,
   output reg  [3:0]  edge_lane0,
   output reg  [3:0]  edge_lane1,
-  output reg  [8:0]  edge_index
+  output reg  [8:0]  edge_index,
+  output wire        edge_short
 );
 
   function [3:0] lane_of;
@@ -127,6 +128,26 @@ module epe_edge_extract (
       edge_valid <= {keep1, keep0};
       edge_rise <= {level_q, ~level_q} & {2{in_run_q}};
     end
+  end
+
+  // short-pulse rule
+  // deficit_q is 8 less the samples since the last transition, 0 from 8 on. It
+  // runs on the free clock, so that idle and flush words clear it.
+  reg  [2:0]  deficit_q;
+
+  wire [3:0]  last_lane = edge_valid[1] ? edge_lane1 : edge_lane0;
+  wire        short_first = edge_valid[0] & (edge_lane0 < {1'b0, deficit_q});
+  wire        short_second = edge_valid[1] & ((edge_lane1[3] == edge_lane0[3]) | (edge_lane1[2:0] < edge_lane0[2:0]));
+
+  assign edge_short = short_first | short_second;
+
+  always @(posedge clk) begin
+    if (reset)
+      deficit_q <= 3'd0;
+    else if (edge_valid[0] & last_lane[3])
+      deficit_q <= last_lane[2:0];
+    else
+      deficit_q <= 3'd0;
   end
 
 endmodule

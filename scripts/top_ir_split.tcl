@@ -16,9 +16,6 @@ proc level_drop {level path} {
     if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
         set name $level-$::env(GRADE)
     }
-    if {[info exists ::env(ECO)] && $::env(ECO) ne ""} {
-        set name $name-eco
-    }
     if {[dict get $report name] ne $name} {
         error "$path is the report of [dict get $report name], not of $name"
     }

@@ -1,8 +1,7 @@
-# packets closed by words that act on their own, on the RTL and on the ECO's patched sources
+# packets closed by words that act on their own
 
 PACKET_OUT := $(TESTS_OUT)/packet_close
 PACKET_RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('designs/epe_top.json'))['files']))")
-PACKET_ECO_SOURCES := build/eco/src
 PACKET_SECONDS ?= 120
 
 # $(call packet_files,FOLDER,SOURCE PREFIX)
@@ -15,16 +14,10 @@ packet_run = timeout $(PACKET_SECONDS) $(call simulate,$(1)/files.f,packet_close
 .PHONY: packet-close test-packet-close
 
 packet-close:
-	$(MAKE) --no-print-directory ECO=1 eco-sources
 	$(call packet_files,$(PACKET_OUT)/rtl,)
-	$(call packet_files,$(PACKET_OUT)/eco,$(PACKET_ECO_SOURCES)/)
 	status=0; \
-	echo "packet-close: RTL"; \
 	$(call packet_run,$(PACKET_OUT)/rtl,) || status=1; \
 	$(call expect_pass,$(PACKET_OUT)/rtl/sim.log,PACKET CLOSE PASS) || status=1; \
-	echo "packet-close: patched RTL and model of the ECO"; \
-	$(call packet_run,$(PACKET_OUT)/eco,$(PACKET_ECO_SOURCES)/) || status=1; \
-	$(call expect_pass,$(PACKET_OUT)/eco/sim.log,PACKET CLOSE PASS) || status=1; \
 	exit $$status
 
 # the decoder no longer flags a shape packet closed with an incomplete group. the bench must

@@ -40,37 +40,3 @@ test-spare-check: $(CHANNEL)/final/epe_channel.odb $(TOP)/final/epe_top.odb
 	    echo "test-spare-check: the list check passed a list without $$(tail -n 1 $$folder/right.txt | cut -d ' ' -f 1)"; exit 1; \
 	fi
 	@echo "test-spare-check: the check fails each fault for its own reason, and the list check a short list"
-
-SPARE_ECO = $(TESTS_OUT)/spare_eco
-
-.PHONY: test-spare-eco
-test-spare-check: test-spare-eco
-
-# an ECO-like copy of the partition, with the first cluster's nand0 off its tie net on two
-# logic nets and an output that drives nothing. the check must pass it with the right
-# change list, and fail it without a list, with a list that omits the nand and with one
-# that names a spare still tied, each for its own spare alone
-test-spare-eco: $(CHANNEL)/final/epe_channel.odb
-	rm -rf $(SPARE_ECO) && mkdir -p $(SPARE_ECO)
-	SOURCE_DB=$(CHANNEL)/final/epe_channel.odb ECO_DB=$(SPARE_ECO)/eco.odb FOLDER=$(SPARE_ECO) \
-	    $(call layout,tests/cases/spare_eco.tcl,$(SPARE_ECO)/eco_case.log)
-	( CHANGE_LIST=$(SPARE_ECO)/right.txt \
-	    $(call spare_check,$(SPARE_ECO)/eco.odb,epe_channel,$(SPARE_ECO)/right.rpt,$(SPARE_ECO)/right.log) ) \
-	    || { echo "test-spare-eco: the check failed the right change list"; exit 1; }
-	grep -E '^spares: .*; change list: 1 spares used in 1 clusters, 3 nets; 0 failures$$' $(SPARE_ECO)/right.rpt \
-	    || { echo "test-spare-eco: the right change list is not reported as one spare used"; exit 1; }
-
-	for case in none short stale; do \
-	    list=$$(test $$case = none || echo $(SPARE_ECO)/$$case.txt); \
-	    status=0; \
-	    ( CHANGE_LIST=$$list \
-	        $(call spare_check,$(SPARE_ECO)/eco.odb,epe_channel,$(SPARE_ECO)/$$case.rpt,$(SPARE_ECO)/$$case.log) ) \
-	        || status=$$?; \
-	    test $$status -ne 0 || { echo "test-spare-eco: the check passed the case $$case"; exit 1; }; \
-	    grep -Fx -f $(SPARE_ECO)/$$case.expected $(SPARE_ECO)/$$case.rpt \
-	        || { echo "test-spare-eco: $$case lacks the line $$(cat $(SPARE_ECO)/$$case.expected)"; exit 1; }; \
-	    spare=$$(cut -d ' ' -f 2 $(SPARE_ECO)/$$case.expected | cut -d / -f 1); \
-	    others=$$(grep '^FAIL' $(SPARE_ECO)/$$case.rpt | grep -v " $$spare[ /]" || true); \
-	    test -z "$$others" || { echo "test-spare-eco: $$case fails for more than $$spare:"; echo "$$others"; exit 1; }; \
-	done
-	@echo "test-spare-eco: the check passes the right change list and fails each wrong one for its own spare"
