@@ -20,7 +20,7 @@ close $channel
 regexp {"top"\s*:\s*"([^"]+)"} $description -> top
 regexp {"files"\s*:\s*\[([^\]]*)\]} $description -> listed
 set files [regexp -all -inline {[^",\s]+} $listed]
-# RTL_FILES replaces the list, for trials and for the ECO's patched copies
+# RTL_FILES replaces the list, for trials
 if {[info exists ::env(RTL_FILES)] && $::env(RTL_FILES) ne ""} {
     set files $::env(RTL_FILES)
 }
