@@ -74,62 +74,6 @@ if {![llength $spares]} {
 }
 set spares [lsort -command {apply {{a b} {string compare [$a getName] [$b getName]}}} $spares]
 
-# the spares that an ECO's change list uses, each checked against the layout, and a count
-# of its nets
-set change_list [expr {[info exists ::env(CHANGE_LIST)] ? $::env(CHANGE_LIST) : ""}]
-set used {}
-set used_clusters {}
-set change_nets 0
-if {$change_list ne ""} {
-    if {![file isfile $change_list]} {
-        close $report
-        error "spare check: no file $change_list"
-    }
-    set channel [open $change_list]
-    set number 0
-    while {[gets $channel line] >= 0} {
-        incr number
-        set words [regexp -all -inline {\S+} $line]
-        if {![llength $words] || [string match #* [lindex $words 0]]} continue
-        if {[lindex $words 0] eq "net" && [llength $words] >= 4} {
-            incr change_nets
-            continue
-        }
-        if {[lindex $words 0] ne "spare" || [llength $words] != 8} {
-            fail "change list line $number not understood: $line"
-            continue
-        }
-        lassign $words - name role cluster x y master listed_tie
-        set inst [$block findInst $name]
-        set parsed [parse_spare $name]
-        if {$inst eq "NULL"} {
-            fail "change list line $number: no instance $name"
-            continue
-        }
-        if {![llength $parsed] || [string match tie* [lindex $parsed 1]]} {
-            fail "change list line $number: $name is not a logic spare"
-            continue
-        }
-        if {[dict exists $used $name]} {
-            fail "change list line $number: $name listed twice"
-            continue
-        }
-        lassign $parsed own_cluster own_role
-        set location [lmap value [$inst getLocation] {microns $value}]
-        if {$role ne $own_role || ![string is digit -strict $cluster] || [scan $cluster %d] != $own_cluster
-            || $master ne [[$inst getMaster] getName] || $listed_tie ne [spare_name $own_cluster ${own_role}_tied]
-            || ![string is double -strict $x] || ![string is double -strict $y]
-            || [format "%.2f %.2f" $x $y] ne [join $location " "]} {
-            fail "change list line $number does not match $name, which is $own_role of cluster\
-                [format %02d $own_cluster], a [[$inst getMaster] getName] at [join $location " "] tied by\
-                [spare_name $own_cluster ${own_role}_tied]"
-        }
-        dict set used $name 1
-        dict set used_clusters $own_cluster 1
-    }
-    close $channel
-}
-
 # every cluster complete
 set complete {}
 foreach cluster [lsort -integer [dict keys $clusters]] {
@@ -139,7 +83,7 @@ foreach cluster [lsort -integer [dict keys $clusters]] {
     }]
     if {[llength $missing]} {
         fail [format "cluster %02d incomplete, without %s" $cluster [join $missing {, }]]
-    } elseif {![dict exists $used_clusters $cluster]} {
+    } else {
         lappend complete $cluster
     }
 }
@@ -161,9 +105,6 @@ foreach inst $spares {
     lassign $parsed cluster role
     set master [$inst getMaster]
     set nets {}
-    set is_used [dict exists $used $name]
-    set off_tie 0
-    set still_tied {}
     foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
         set net [$iterm getNet]
@@ -178,9 +119,6 @@ foreach inst $spares {
             if {$net eq "NULL"} continue
             set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
             if {$loads} {
-                set off_tie 1
-            }
-            if {$loads && !$is_used} {
                 fail "$name/$pin drives [expr {$loads == 1 ? "1 load" : "$loads loads"}] on [$net getName]"
             }
             continue
@@ -198,45 +136,10 @@ foreach inst $spares {
         }]
         set tied [expr {$drivers eq [list [spare_name $cluster $tie]] && ![llength [$net getBTerms]]}]
         if {!$tied} {
-            set off_tie 1
-        }
-        if {$is_used && $tie ne "tiehi"} {
-            if {$tied} {
-                lappend still_tied $pin
-            }
-        } elseif {!$tied} {
             fail "$name/$pin is on [$net getName], driven by [expr {[llength $drivers] ? [join $drivers {, }] : "no cell"}], not by [spare_name $cluster $tie]"
         } else {
             dict set tie_nets [$net getName] $cluster
         }
-    }
-
-    # a used spare off its tie net, its tie cell still in place, and no other spare used
-    if {$is_used} {
-        set tie_inputs [llength [lmap pin [spare_inputs $master] {
-            if {$pin in $spare_high_pins} continue
-            set pin
-        }]]
-        if {[llength $still_tied] == $tie_inputs && !$off_tie} {
-            fail "$name is in the change list but still tied"
-        } else {
-            foreach pin $still_tied {
-                fail "$name/$pin is in the change list but still on its tie net [spare_name $cluster ${role}_tied]"
-            }
-        }
-        if {[$block findInst [spare_name $cluster tie_$role]] eq "NULL"} {
-            fail "$name is used without its tie cell [spare_name $cluster tie_$role]"
-        }
-        set tie_net [$block findNet [spare_name $cluster ${role}_tied]]
-        if {$tie_net ne "NULL"} {
-            foreach iterm [$tie_net getITerms] {
-                set other [[$iterm getInst] getName]
-                if {$other in [list $name [spare_name $cluster tie_$role]]} continue
-                fail "tie net [$tie_net getName] of $name reaches $other/[[$iterm getMTerm] getName]"
-            }
-        }
-    } elseif {$change_list ne "" && $off_tie} {
-        fail "$name is used but not in the change list"
     }
 
     dict set listed $name [list [[$inst getMaster] getName] [microns [lindex [$inst getLocation] 0]] \
@@ -255,7 +158,7 @@ foreach inst $spares {
                 }
             }
         }
-        if {$chained && !$is_used} {
+        if {$chained} {
             fail "$name is on a scan chain"
         }
     }
@@ -309,12 +212,10 @@ foreach inst [$block getInsts] {
 }
 set worst_um [expr {$worst / $dbu}]
 if {![dict size $centres]} {
-    if {$change_list eq ""} {
-        fail "no complete cluster"
-    }
+    fail "no complete cluster"
 } elseif {!$cells} {
     fail "no standard cells besides the spares"
-} elseif {$worst_um > $spare_reach && $change_list eq ""} {
+} elseif {$worst_um > $spare_reach} {
     fail [format "%s lies %.1f um from the nearest complete cluster (%02d), over %.0f um" $worst_cell $worst_um \
         $worst_cluster $spare_reach]
 }
@@ -340,24 +241,11 @@ set without [expr {100.0 * ([dict get $area all] - [dict get $area spares]) / $c
 puts $report [format "%-22s %-18s %9s %9s %-6s %-8s %s" instance cell x y orient cluster "tie nets"]
 dict for {name entry} $listed {
     lassign $entry master x y orient cluster nets
-    set line [format "%-22s %-18s %9s %9s %-6s %-8s %s" $name $master $x $y $orient $cluster $nets]
-    if {[dict exists $used $name]} {
-        append line "  used"
-    }
-    puts $report $line
+    puts $report [format "%-22s %-18s %9s %9s %-6s %-8s %s" $name $master $x $y $orient $cluster $nets]
 }
 set reach [expr {$worst_cell eq "" ? "no reach" : [format "worst reach %.1f um of %.0f (%s to cluster %02d)" \
     $worst_um $spare_reach $worst_cell $worst_cluster]}]
 
-# with a change list the reach is a figure: the spares that an ECO uses leave their
-# clusters incomplete by design, and the rule holds for revision B alone
-if {$change_list ne ""} {
-    set reach [expr {$worst_cell eq "" ? "no complete cluster left" : [format \
-        "worst reach %.1f um from the complete clusters left, %.0f in revision B (%s to cluster %02d)" \
-        $worst_um $spare_reach $worst_cell $worst_cluster]}]
-    append reach [format "; change list: %d spares used in %d clusters, %d nets" [dict size $used] \
-        [dict size $used_clusters] $change_nets]
-}
 set summary [format "spares: %d clusters, %d complete, %d cells of %.1f um2; utilization %.2f%% with the spares, %.2f%% without; %s; %d failures" \
     [dict size $clusters] [llength $complete] [llength $spares] [expr {[dict get $area spares] / $dbu / $dbu}] \
     $with $without $reach $failures]
