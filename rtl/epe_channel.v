@@ -22,6 +22,7 @@ module epe_channel (
   reg  [1:0]  tw_sel_q;
   reg  [7:0]  tw_addr_q;
   reg  [63:0] tw_data_q;
+  wire        write_clk;
 
   wire        edge_run;
   wire        edge_first;
@@ -70,14 +71,23 @@ module epe_channel (
     if (reset_q) begin
       tw_en_q <= 1'b0;
       tw_sel_q <= 2'd0;
-      tw_addr_q <= 8'd0;
-      tw_data_q <= 64'd0;
     end else begin
       tw_en_q <= tw_en;
       tw_sel_q <= tw_sel;
-      tw_addr_q <= tw_addr;
-      tw_data_q <= tw_data;
     end
+  end
+
+  // write address and data load only with a write, and are used only under tw_en_q
+  epe_clock_gate u_write_gate (
+    .clk         (clk),
+    .enable      (tw_en),
+    .test_enable (scan_en),
+    .gated_clk   (write_clk)
+  );
+
+  always @(posedge write_clk) begin
+    tw_addr_q <= tw_addr;
+    tw_data_q <= tw_data;
   end
 
   wire [1:0]  write_bank = {tw_en_q & (tw_sel_q == 2'd1), tw_en_q & (tw_sel_q == 2'd0)};

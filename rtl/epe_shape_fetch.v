@@ -26,18 +26,27 @@ module epe_shape_fetch (
   output wire [63:0] shape_taps1
 );
 
-  wire       data_clk;
+  wire       copy0_clk;
+  wire       copy1_clk;
 
   // P5 shape addresses
   wire [7:0] addr0 = write_en ? write_addr : {slew0, phase0};
   wire [7:0] addr1 = write_en ? write_addr : {slew1, phase1};
 
-  // P6 taps at the SRAM pins
-  epe_clock_gate u_data_gate (
+  // P6 taps at the SRAM pins. a copy's register and start lane load only after that
+  // copy was read, and are used only under the slot's valid bit
+  epe_clock_gate u_copy0_gate (
     .clk         (clk),
-    .enable      (place_run | reset),
+    .enable      (place_valid[0]),
     .test_enable (scan_en),
-    .gated_clk   (data_clk)
+    .gated_clk   (copy0_clk)
+  );
+
+  epe_clock_gate u_copy1_gate (
+    .clk         (clk),
+    .enable      (place_valid[1]),
+    .test_enable (scan_en),
+    .gated_clk   (copy1_clk)
   );
 
   epe_sram_shape u_copy0 (
@@ -46,8 +55,7 @@ module epe_shape_fetch (
     .write_en (write_en),
     .addr     (addr0),
     .wdata    (write_data),
-    .out_clk  (data_clk),
-    .out_rst  (reset),
+    .out_clk  (copy0_clk),
     .rdata_q  (shape_taps0)
   );
 
@@ -57,19 +65,16 @@ module epe_shape_fetch (
     .write_en (write_en),
     .addr     (addr1),
     .wdata    (write_data),
-    .out_clk  (data_clk),
-    .out_rst  (reset),
+    .out_clk  (copy1_clk),
     .rdata_q  (shape_taps1)
   );
 
-  always @(posedge data_clk) begin
-    if (reset) begin
-      shape_start0 <= 5'd0;
-      shape_start1 <= 5'd0;
-    end else begin
-      shape_start0 <= place_start0;
-      shape_start1 <= place_start1;
-    end
+  always @(posedge copy0_clk) begin
+    shape_start0 <= place_start0;
+  end
+
+  always @(posedge copy1_clk) begin
+    shape_start1 <= place_start1;
   end
 
   always @(posedge clk) begin

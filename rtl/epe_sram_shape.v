@@ -5,7 +5,6 @@ module epe_sram_shape (
   input  wire [7:0]  addr,
   input  wire [63:0] wdata,
   input  wire        out_clk,
-  input  wire        out_rst,
   output reg  [63:0] rdata_q
 );
 
@@ -32,12 +31,9 @@ module epe_sram_shape (
     .A_BIST_BM   (64'd0)
   );
 
-  // output register at the macro pins
+  // output register at the macro pins, without reset
   always @(posedge out_clk) begin
-    if (out_rst)
-      rdata_q <= 64'd0;
-    else
-      rdata_q <= rdata;
+    rdata_q <= rdata;
   end
 
 endmodule
