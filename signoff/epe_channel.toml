@@ -58,3 +58,8 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# revision C, against 15.11 mW at release 1.3 (run r12)
+[[goal]]
+figure = "power_mw"
+max = 13.0

@@ -70,3 +70,8 @@ name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
 [[goal]]
 figure = "period_ns"
 max = 6.250
+
+# revision C, against 17.05 mW at release 1.3 (run r12)
+[[goal]]
+figure = "power_mw"
+max = 14.7

@@ -38,3 +38,8 @@ name = "RM_IHPSG13_1P_256x16_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+# revision C, against 103.94 mW at release 1.3 (run r12)
+[[goal]]
+figure = "power_mw"
+max = 96.0
