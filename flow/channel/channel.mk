@@ -90,7 +90,7 @@ $(CHANNEL)/final/epe_channel.gds: $(CHANNEL)/final/gds.key
 
 # the Activ budget on the placed partition, with filler cells in its rows and the fill
 # that the GDS will get
-CHANNEL_ACTIV_BUDGET ?= 35.3
+CHANNEL_ACTIV_BUDGET ?= 35.2
 
 .PHONY: channel-activ-budget
 channel-activ-budget: $(CHANNEL)/9_detail_place/9_detail_place.odb scripts/placed_fill.tcl scripts/device_fill.py

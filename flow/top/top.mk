@@ -47,8 +47,12 @@ $(eval $(call top_stage,9_detail_route,$(TOP)/8_global_route/8_global_route.odb)
 
 # nets of the routed top that break an antenna rule as OpenROAD's check, which the
 # sign-off runs, reads them, for diodes in the fill stage
-$(TOP)/9_detail_route/antenna_nets.txt: $(TOP)/9_detail_route/9_detail_route.def scripts/antenna_nets.tcl
-	DEF=$< EXTRA_LEFS=$(TOP_PARTITION_VIEWS)/epe_channel.lef REPORT=$(@D)/antenna_signoff.rpt NETS=$@ \
+$(TOP)/9_detail_route/antenna_nets.key: $(TOP)/9_detail_route/9_detail_route.def scripts/antenna_nets.tcl \
+    $(TOP_PARTITION_VIEWS)/epe_channel.lef FORCE
+	$(call write_key)
+
+$(TOP)/9_detail_route/antenna_nets.txt: $(TOP)/9_detail_route/antenna_nets.key
+	DEF=$(TOP)/9_detail_route/9_detail_route.def EXTRA_LEFS=$(TOP_PARTITION_VIEWS)/epe_channel.lef REPORT=$(@D)/antenna_signoff.rpt NETS=$@ \
 	    $(OPENROAD) -no_init -exit scripts/antenna_nets.tcl > $(@D)/antenna_nets.log 2>&1 \
 	    || { tail -20 $(@D)/antenna_nets.log; exit 1; }
 	tail -1 $(@D)/antenna_nets.log
