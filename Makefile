@@ -30,6 +30,7 @@ endef
 include flow/channel/channel.mk
 include ci.mk
 include tests/tests.mk
+include power.mk
 include tests/packet.mk
 include tests/trunk_check.mk
 include tests/spare_check.mk

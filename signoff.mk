@@ -9,10 +9,11 @@ export SIGNOFF_ARGS
 # grade
 GRADES := g160
 GRADE_STEPS := channel-activ-budget channel-signoff top-activ-budget top-final top-signoff top-signoff-scripts \
+    power-table power-window \
     spare-check port-registers eol-report density-report fill-timing top-antenna-strict abstract-antenna \
     scan-shift-channel scan-shift-top xprop-netlist
 SIGNOFF_STEPS := $(GRADE_STEPS) abstract-antenna-bad test-port-registers test-trunk-check test-spare-check \
-    test-density-checks xprop-rtl \
+    test-density-checks test-power-table xprop-rtl \
     $(foreach grade,$(GRADES),$(addprefix $(grade):,$(GRADE_STEPS)))
 
 .PHONY: top-signoff
