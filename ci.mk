@@ -3,7 +3,7 @@
 CI_OUT := build/ci
 CI_STEPS := tool-check bench-epe_channel bench-epe_top bench-epe_channel_g160 bench-epe_top_g160 \
     ci-channel early \
-    check-floorplan packet-close test-packet-close
+    check-floorplan test-open-items packet-close test-packet-close
 
 # function checks of each level and grade: lock, design description, bench, coverage and
 # mutants

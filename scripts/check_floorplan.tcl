@@ -20,6 +20,8 @@ proc result {ok text} {
     }
 }
 
+source scripts/open_items.tcl
+
 proc layer_number {name} {
     [[ord::get_db_tech] findLayer $name] getRoutingLevel
 }
@@ -40,7 +42,7 @@ set core_area [expr {double([$core dx]) * [$core dy]}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set fitting_height [expr {($cell_area + $macro_area) / ($target_utilization / 100.0) / [$core dx] / $dbu}]
-result [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
+item_result utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
     [format "utilization %.1f%% against %.1f%% +- %.1f (cells %.0f um2, macros %.0f um2; a height of %.1f um would give %.1f%%)" \
         $utilization $target_utilization $utilization_tolerance \
         [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}] $fitting_height $target_utilization]
@@ -300,6 +302,8 @@ foreach port $chain_ports {
 set repeated [llength [lsearch -all -not -exact [dict values $chained] 1]]
 result [expr {[llength $chain_ports] == 4 && [dict size $chained] == $scan && $repeated == 0}] \
     "[llength $chain_ports] chains hold [dict size $chained] of $scan scan flops, $repeated more than once"
+
+open_items_reported utilization
 
 if {$failures} {
     error "check_floorplan: $failures failures in $::env(FLOORPLAN_DB)"

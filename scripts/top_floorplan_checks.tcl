@@ -13,6 +13,8 @@ proc result {ok text} {
     }
 }
 
+source scripts/open_items.tcl
+
 # gaps between partitions that face each other, in the top's layout. a gap without rows
 # is a plain channel and is held to the limit; the spine holds rows and cells, and is
 # only reported
@@ -83,7 +85,7 @@ proc check_utilization {block} {
     set core [$block getCoreArea]
     set utilization [expr {100.0 * ($cell_area + $macro_area) / ([$core dx] * double([$core dy]))}]
     result [expr {[$block getName] eq $::partition}] "[$block getName] is the partition"
-    result [expr {abs($utilization - $::target_utilization) <= $::utilization_tolerance}] \
+    item_result utilization [expr {abs($utilization - $::target_utilization) <= $::utilization_tolerance}] \
         [format "partition utilization %.1f%% against %.1f%% +- %.1f" \
             $utilization $::target_utilization $::utilization_tolerance]
 }
@@ -91,7 +93,10 @@ proc check_utilization {block} {
 read_db $::env(DB)
 switch -- $::env(CHECK) {
     channels {check_channels [ord::get_db_block]}
-    utilization {check_utilization [ord::get_db_block]}
+    utilization {
+        check_utilization [ord::get_db_block]
+        open_items_reported utilization
+    }
     default {error "no check $::env(CHECK)"}
 }
 if {$failures} {

@@ -114,3 +114,24 @@ abstract-antenna-bad:
 	grep -E '^scan_en +INPUT .* FAIL gate area [0-9.]+ um2 against [0-9.]+ um2 in the layout$$' $$report; \
 	grep -E '^tw_data\[16\] +INPUT .* FAIL missing from the LEF$$' $$report; \
 	tail -n 1 $$report | grep -E '^FAIL: [0-9]+ pins, [0-9]+ compared, 2 failed, 1 missing from the LEF, 0 missing from the layout, 0 unparsed lines$$'
+
+# the floorplan check with no open list must fail on the partition's utilization, and
+# with a list that names no item of the own checks must stop
+OPEN_ITEMS_TEST := $(TESTS_OUT)/open_items
+
+.PHONY: test-open-items
+test-open-items: $(CHANNEL)/$(FLOORPLAN_STAGE)/$(FLOORPLAN_STAGE).odb
+	rm -rf $(OPEN_ITEMS_TEST) && mkdir -p $(OPEN_ITEMS_TEST)
+	printf 'chains a reason\n' > $(OPEN_ITEMS_TEST)/unknown.txt
+	status=0; \
+	( OPEN_ITEMS= FLOORPLAN_DB=$< $(call layout,scripts/check_floorplan.tcl,$(OPEN_ITEMS_TEST)/none.log) ) || status=$$?; \
+	test $$status -ne 0 || { echo "test-open-items: the check passed without its open list"; exit 1; }; \
+	grep '^FAIL: utilization ' $(OPEN_ITEMS_TEST)/none.log \
+	    || { echo "test-open-items: no utilization failure without the open list"; exit 1; }
+	status=0; \
+	( OPEN_ITEMS=$(OPEN_ITEMS_TEST)/unknown.txt FLOORPLAN_DB=$< \
+	    $(call layout,scripts/check_floorplan.tcl,$(OPEN_ITEMS_TEST)/unknown.log) ) || status=$$?; \
+	test $$status -ne 0 || { echo "test-open-items: the check took a list naming no item"; exit 1; }; \
+	grep 'chains in .* is no item of the own checks' $(OPEN_ITEMS_TEST)/unknown.log \
+	    || { echo "test-open-items: the unknown name is not reported"; exit 1; }
+	@echo "test-open-items: the check fails without its open list and stops on an unknown name"

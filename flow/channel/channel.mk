@@ -224,6 +224,7 @@ channel-signoff: channel-final channel-abstract channel-signoff-scripts
 	signoff run -j $(THREADS) signoff/epe_channel$(CONFIG_SUFFIX).toml --out $(BUILD)/signoff/epe_channel $(SIGNOFF_ARGS)
 
 FLOORPLAN_STAGE ?= 8_scan_chains
+OPEN_ITEMS ?= scripts/open_items.txt
 check-floorplan: $(CHANNEL)/$(FLOORPLAN_STAGE)/$(FLOORPLAN_STAGE).odb
-	FLOORPLAN_DB=$< $(call layout,scripts/check_floorplan.tcl,$(CHANNEL)/check_floorplan.log)
+	OPEN_ITEMS=$(OPEN_ITEMS) FLOORPLAN_DB=$< $(call layout,scripts/check_floorplan.tcl,$(CHANNEL)/check_floorplan.log)
 	tail -n 20 $(CHANNEL)/check_floorplan.log

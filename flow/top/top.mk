@@ -153,9 +153,9 @@ top-signoff-scripts: $(TOP_FINAL)
 	done; \
 	( CHECK=channels DB=$(TOP)/final/epe_top.odb \
 	    $(call layout,scripts/top_floorplan_checks.tcl,$(TOP_CHECKS)/channels.log) ) || status=1; \
-	( CHECK=utilization DB=$(PARTITION_PLACED) \
+	( CHECK=utilization OPEN_ITEMS=$(OPEN_ITEMS) DB=$(PARTITION_PLACED) \
 	    $(call layout,scripts/top_floorplan_checks.tcl,$(TOP_CHECKS)/utilization.log) ) || status=1; \
-	grep -h '^pass\|^FAIL\|^info' $(TOP_CHECKS)/channels.log $(TOP_CHECKS)/utilization.log || true; \
+	grep -h '^pass\|^FAIL\|^OPEN\|^info' $(TOP_CHECKS)/channels.log $(TOP_CHECKS)/utilization.log || true; \
 	for corner in $(TOP_CORNERS); do \
 	    ( $(TOP_ENV) CORNER=$${corner%%_*} SPEF=$(TOP_SIGNOFF)/parasitics/$$corner.spef \
 	        STAGE_IN=$(TOP)/final/epe_top.odb REPORT=$(TOP_CHECKS)/clock_slew_$$corner.rpt \
