@@ -358,7 +358,8 @@ fill were worked through and are not faults.
        spares that it uses.
      - The four ECO configurations of release 1.3, whose frozen tables
        name no exception, and the ECO's change list
-       (``15_eco/changes.txt``), run r10.
+       (``15_eco/changes.txt``), run r10. These checks left main with
+       release 1.3's ECO and are run from commit 3424c3e.
 
 Release 1.3
 -----------
@@ -391,7 +392,8 @@ checks and against the spares in reach.
      - ``+test=short``: the first transition after reset in every lane 0 to
        15 on every channel, on the patched RTL and both ECO netlists, and the
        four-state reset runs of the ECO netlists (``make ECO=1
-       xprop-netlist``), run r10.
+       xprop-netlist``), run r10. The runs on the ECO netlists left main
+       with release 1.3's ECO and are run from commit 3424c3e.
    * - E2
      - State flops on the edge lanes' gated clock miss the flush word while
        P1 is idle: a rise in lane 14, ``STOP`` (flush word), idle, and
@@ -404,7 +406,9 @@ checks and against the spares in reach.
        included, saturates the state.
      - ``+test=short``: ``STOP`` then ``START`` 1 to 10 clocks later with a
        transition in lanes 8 to 15 before it, and the sign-off's equivalence
-       of both ECO netlists with the patched RTL, run r10.
+       of both ECO netlists with the patched RTL, run r10. The equivalence
+       of the ECO netlists left main with release 1.3's ECO and is run from
+       commit 3424c3e.
    * - E3
      - The rule takes 32 to 47 spare cells, more than the 30 logic cells of
        clusters 16 to 18, so a grid cluster is taken, and a cell near the
@@ -416,7 +420,8 @@ checks and against the spares in reach.
        and role used. The reach is a property of revision B's base and is
        reported after the ECO with its figure, not held.
      - The ECO's change list and ``make ECO=1 spare-check`` of both grades,
-       run r10.
+       run r10. These checks left main with release 1.3's ECO and are run
+       from commit 3424c3e.
    * - E4
      - A mask list that compares the ECO with a fresh rebuild of revision B
        misses a drifted script, since that rebuild need not be the
@@ -428,7 +433,8 @@ checks and against the spares in reach.
        and the mask list compares with them.
      - ``make test-eco-start`` (the ECO stops on revision B's layout less
        one fill shape), ``make mask-list`` at both levels of both grades and
-       of both ECOs, and ``make test-mask-list``, run r10.
+       of both ECOs, and ``make test-mask-list``, run r10. These checks
+       left main with release 1.3's ECO and are run from commit 3424c3e.
    * - E5
      - The testbench's segment expectations of which channels flag an error
        assume no short-pulse rule, so a segment that holds a short pulse of
@@ -438,7 +444,9 @@ checks and against the spares in reach.
        changes, each named in the patch, and adds the rule's cases. The
        revision B configurations keep the frozen bench.
      - The bench of the four ECO configurations on the RTL and both
-       netlists, run r10. One expectation changes (``+test=edges``).
+       netlists, run r10. One expectation changes (``+test=edges``). The
+       ECO configurations left main with release 1.3's ECO and are run from
+       commit 3424c3e.
    * - E6
      - The ECO tops' configurations carried a ``[frozen]`` table that keeps
        the whole top, with revision B's final top layout as its start, and
@@ -457,3 +465,69 @@ checks and against the spares in reach.
      - Both ECO tops' sign-off in one clean ``make signoff``, run r12, and
        ``make ECO=1 test-eco-top-layout``, in which the top-layout check
        fails on the top's final DEF with one logic cell moved by one site.
+       These checks left main with release 1.3's ECO and are run from
+       commit 3424c3e.
+
+Revision C
+----------
+
+The plan of revision C (release 1.3's rule in the RTL, the power changes of
+the merge, the shape copies and the table-write registers, and the Activ
+budget) was reviewed against the requirements, the testbench lock, release
+1.3's own checks and the power reports of run p00.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 26 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - P1
+     - An older release rebuilt in the working checkout, by ``git checkout``
+       of its commit and ``make signoff``, has its testbench compared with
+       the lock, which now holds revision C's testbench. The lock check
+       fails on releases 1.0 to 1.3.
+     - high
+     - Each release is rebuilt from a fresh clone of its own commit, apart
+       from the working checkout.
+     - The rebuild commands of the README, tried once by ``make ci`` in a
+       fresh clone of 3424c3e, with its record in ``runs/``.
+   * - P2
+     - A testbench beside the locked one counts for mutants and coverage in
+       a working run but not in a release run. A mutant drawn in new logic
+       that only the extra testbench catches passes the working build and
+       fails the release bar.
+     - medium
+     - Mutants and coverage are judged on the locked testbench alone from
+       the first RTL change on. A better test for a survivor in new logic
+       is a patch of the testbench, committed and listed.
+     - The release runs and the mutant runs of CI. Run p03 catches 30 of 30
+       drawn mutants at both levels and 18 of 20 control mutants, whose two
+       survivors lie in reset conditions of unchanged logic, with 100% of
+       lines and branches covered.
+   * - P3
+     - Release 1.3's own checks (the mask list against release 1.2, the
+       top-layout hash, the ECO's start hash and the change list) cannot pass
+       on revision C, whose base layers change.
+     - medium
+     - The checks leave main with the ECO. Revision C keeps revision B's own
+       checks, and ``make mask-record`` records its final DEF hashes and
+       per-layer GDS digests.
+     - ``make signoff`` of revision C, and the digests that ``make
+       mask-record`` records.
+   * - P4
+     - A clock gate that closes only while tables are loaded would count
+       toward the power goal and leave a sustained run as hot as before.
+       Run words fill cycles 1,593 to 3,994 of the testbench's 4,019.
+     - medium
+     - The power table by unit gives the whole run and the run words
+       alone. Every new gate closes during run words.
+     - The power tables in ``runs/``.
+   * - P5
+     - The power breakdown of the top in the plan did not add up.
+     - low
+     - Corrected from the instance reports of the sign-off's power.
+     - The first power table by unit in ``runs/``.

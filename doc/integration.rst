@@ -696,60 +696,65 @@ Across the boundary, flat timing of both routed levels of the grade gives
 +1.036 ns of setup and +0.210 ns of hold on the paths that cross a
 partition's edge (run g02).
 
-Release 1.3
------------
+Revision C
+----------
 
-Release 1.3 adds the short-pulse rule (Interface, Shaping, Marker rule) to
-revision B of both grades by a change of the partition's metal alone
-(specification, Release 1.3: short-pulse rule). The partition's pins, pin
-order, outline, supply pins, keep-outs, port budgets and every base layer
-are those of revision B, and the top's layout is revision B's to the byte
-(its DEF hash is release 1.2's). The four partition instances take the
-changed partition's GDS.
+Revision C is a new base of both grades. It carries the short-pulse rule
+(Interface, Shaping, Marker rule) in the RTL, where release 1.3 added it to
+revision B by a change of the partition's metal, and lowers the partition's
+power (specification, Channel data path and Clock, scan and power). The
+ports, pins, pin order, outlines, supply pins, keep-outs, port budgets,
+latency and the derate script are those of revision B. The partition is
+laid out anew on every layer, and the top's GDS holds it, so revision C takes
+new masks on every layer.
 
-The partition's sign-off under the ECO (``epe_channel-eco`` and
-``epe_channel-g160-eco``) compares its final layout with revision B's and
-gives the cells added, removed and moved, all zero, as its ``frozen``
-figures. The top's sign-off under the ECO (``epe_top-eco`` and
-``epe_top-g160-eco``) is the top's sign-off around the changed partition's
-abstract, GDS and timing views, with no comparison of its own layout, which
-would compare it with itself. ``make ECO=1 eco-top-layout`` holds the top's
-final DEF at release 1.2's SHA-256 instead, and fails on any other.
+The hand-off of revision C is the same set as revision B's in both grades,
+spare lists included (`Hand-off views`_), and ``make handoff-check`` checks
+it in the same way. Its spare clusters are all complete and keep revision
+B's grid, places and mix (specification, Spare cells). ``make mask-record``
+writes the per-layer GDS digests and the final DEF hashes of both levels and
+grades into ``runs/``, as the record against which a later metal-only change
+is compared.
 
-``make ECO=1 handoff`` (both grades) writes the ECO's sets into
-``build/eco/handoff/`` and ``build/eco/g160/handoff/``, beside revision B's
-in ``build/handoff/`` and ``build/g160/handoff/``, with the files of
-`Hand-off views`_ and three more.
+Power
+~~~~~
+
+Power is the sign-off's ``power_mw`` figure of each configuration, and the
+block's figure is the top's own power with that of its four partitions. Both
+runs below are working builds, laid out at four threads and taken through
+the sign-off's power and slack alone. Run p00 builds release 1.3's function
+in the RTL before the power changes, and run p03 builds revision C. The goals
+are those of the four sign-off configurations.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 30 14 18 18 20
 
-   * - file
-     - content
-   * - ``epe_channel/epe_channel.changes.txt``
-     - the ECO's change list: each spare used, with its role, cluster,
-       place, cell and the tie net cut (lines ``spare``), and every new or
-       changed net with its pins (lines ``net``)
-   * - ``epe_channel/epe_channel.masks.rpt``, ``epe_top/epe_top.masks.rpt``
-     - the mask list: each GDS layer of the level against release 1.2's
-       recorded digest (``runs/release_1_2_masks.csv``), with a change below
-       Metal1 a failure
-
-The partition's GDS changes on Metal1 to Metal5 and Via1 to Via4, wires,
-vias and the metal fill on Metal2 to Metal5. Activ, GatPoly, Cont, the
-wells, implants and their fill, Metal1's fill, TopVia1 and TopMetal1 are
-those of release 1.2. The top's own shapes are unchanged, and its GDS
-differs from release 1.2's only through the partition it holds, so its mask
-list shows the same layers.
-
-The ECO uses 34 spares of four partition clusters (15, 16, 17 and 18 at 140
-MHz, 11, 15, 16 and 17 at 160 MHz). The cells of those clusters that the ECO
-left unused keep their ties but no longer make a complete cluster. The other
-16 clusters of the partition and all 18 of the top are complete. The hand-off
-spare list of the partition still lists every spare, and the ECO's are those
-of the change list. The three new flops keep ``RESET_B`` on their cluster's
-tie and are cleared through ``D``.
+   * - level
+     - grade
+     - run p00 (mW)
+     - run p03 (mW)
+     - goal (mW)
+   * - ``epe_channel``
+     - 140 MHz
+     - 15.003
+     - 11.430
+     - 13.0
+   * - ``epe_channel``
+     - 160 MHz
+     - 17.237
+     - 13.062
+     - 14.7
+   * - ``epe_top``, own cells
+     - 140 MHz
+     - 42.944
+     - 43.616
+     - 96.0 for the block
+   * - ``epe_top``, own cells
+     - 160 MHz
+     - 50.345
+     - 50.076
+     - 110.0 for the block
 
 Checked and not checked
 -----------------------

@@ -337,12 +337,12 @@ and spaced by ``S`` where the limit allows.
 Marker rule
 ~~~~~~~~~~~
 
-Release 1.3 flags every pulse shorter than eight samples. Two consecutive
-transitions of a channel less than eight samples apart break the marker rule.
-Revision B of release 1.2 does not flag such a pulse, and breaks the rule only
-on a word with more than two transitions (step 1). Such a word always holds
-two transitions less than eight samples apart, so it breaks the rule of
-release 1.3 as well.
+Two consecutive transitions of a channel less than eight samples apart break
+the marker rule, so every pulse shorter than eight samples is flagged. A word
+with more than two transitions (step 1) always holds two such transitions and
+breaks the rule as well. Releases before 1.3 flagged only words with more than
+two transitions. From release 1.3 on, the short-pulse rule is part of the
+design in both grades.
 
 The distance is counted in samples along the channel's run words, in the same
 way within a word and across a word boundary. Transitions in lanes ``a`` and

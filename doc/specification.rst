@@ -11,7 +11,8 @@ partitions of one design, ``epe_channel``, under a top, ``epe_top``.
 
 What is seen at the ports, the packet format and the table formats are given
 in the interface specification (Interface). This document gives the
-implementation: levels, pipeline, floorplan, clocking, scan and power.
+implementation of base revision C in both grades: levels, pipeline,
+floorplan, clocking, scan and power.
 
 Names
 -----
@@ -94,7 +95,8 @@ edges overlap any output lane.
      - edge slots
      - transitions against the marker level; the first is kept, the second
        only where the word's count is even; the edge index advances by the
-       number kept; marker-rule error for more than two
+       number kept; marker-rule error for more than two, and the short-pulse
+       flag (Short-pulse rule)
    * - P3
      - descriptor SRAM input latch
      - edge index ``n`` reads bank ``n mod 2`` at address ``(n / 2) mod 256``;
@@ -110,17 +112,22 @@ edges overlap any output lane.
        next word's first edge, the latest placement plus ``S`` less 512,
        floored at 0; shape address ``{slew, t'[4:0]}``
    * - P6
-     - ``shape_q`` at the SRAM pins
-     - ``TAPS`` taps of 8 bits per edge, copy 0 for slot 0, copy 1 for slot 1
+     - ``u_shape.u_copy0.rdata_q`` and ``u_copy1.rdata_q`` at the SRAM
+       pins, ``shape_start0``, ``shape_start1``
+     - ``TAPS`` taps of 8 bits per edge, copy 0 for slot 0, copy 1 for slot
+       1, and each edge's start lane ``t'[9:5]`` (0 to 22). A copy's
+       registers load only on a word that holds that slot's edge
    * - P7
-     - windows
-     - each edge's taps shifted to lane ``t'[9:5]`` (0 to 22) of a 32-lane
-       window, with the settled levels on either side; a fall uses 255 minus
-       each tap
+     - ``window0_taps_q``, ``window0_group_q``, ``window0_mask_q`` and the
+       same for slot 1
+     - each edge in compact form (Windows, below): its taps rotated within a
+       group of eight lanes, the start lane's group and a byte mask; a fall
+       uses 255 minus each tap
    * - P8
      - ``out_q``, ``carry_q``
-     - lanes 0 to 15 merged with the carry of the previous word, a slot only
-       where its valid bit is set; the upper half kept as the next carry
+     - each edge expanded to a 32-lane window, then lanes 0 to 15 merged
+       with the carry of the previous word, a slot only where its valid bit
+       is set; the upper half kept as the next carry
 
 Merge rule. Each edge is merged into the running curve by the maximum for a
 rise and the minimum for a fall. Placement keeps every edge at least ``TAPS``
@@ -135,6 +142,49 @@ apart), the placement never exceeds ``32 l + 255`` either, so every placed
 edge starts in lanes 0 to 22 and its taps end by lane 29. The limit of 735 in
 the second slot only acts on illegal markers, whose pulses are shorter than
 eight samples.
+
+Windows. Lane ``l`` of a window is byte ``l mod 8`` of the 8-lane group
+``l / 8``. An edge that starts in lane ``s`` has eight tap bytes in lanes
+``s`` to ``s + 7``, of which those from tap ``TAPS`` up hold the settled
+level. P7 keeps the taps rotated by ``s[2:0]``, so that tap ``j`` lies in
+byte ``(s + j) mod 8``, and beside them the group ``s[4:3]`` as a one-hot of
+4 bits and a mask of 8 bits whose bit ``b`` is set where ``b >= s[2:0]``. P8
+rebuilds each edge's window lane by lane. A lane takes its byte of the
+rotated taps where it lies in the start's group with its mask bit set, or in
+the next group with its mask bit clear. A lane before ``s`` takes the level
+before the edge (0 for a rise, 255 for a fall), and a lane after the taps the
+settled level (255 for a rise, 0 for a fall). This is the window of
+Interface, Shaping, step 4, so the merge and its output are unchanged. An
+edge starts at most in group 2, and the group after it always lies in the
+window. An edge takes 76 flops (64 of taps, 4 of group and 8 of mask) in
+place of a full window's 256, so P7 holds 152 flops for both slots instead
+of 512.
+
+P7 and P8 share the expansion because of the 160 MHz grade. A full
+expansion in P8, a shift of the taps across 32 lanes ahead of the merge,
+does not fit in 6.250 ns. The rotation therefore runs in P7, behind the P6
+registers, and leaves P8 a choice between a tap and a settled level in each
+lane before the merge. The RTL of the carry recurrence (``carry_q`` to
+``carry_q``) is unchanged. Run p03, a working build of revision C, gives the
+worst setup slack of each path below at 6.250 ns, at the slow corner with the
+derates. At 140 MHz the merge paths keep about +1.28 ns in the same run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - path at 160 MHz
+     - setup slack (run p03)
+   * - SRAM read, ``u_desc.u_bank0``
+     - +0.182 ns
+   * - carry recurrence, ``carry_q`` to ``carry_q``
+     - +0.442 ns
+   * - ``window_rise_q`` to ``out_q``
+     - +0.602 ns
+   * - ``window0_group_q`` to ``carry_q``
+     - +0.709 ns
+   * - ``window1_group_q`` to ``out_q``
+     - +0.751 ns
 
 Run state. The state of a run (P2 edge index, P5 ``last_q``) restarts when
 the word marked ``first`` reaches that stage, not at the ``START``, so words
@@ -154,6 +204,78 @@ pins. Clock to output at the slow corner is about 5.2 ns, 5.7 ns with the
 derates, so no logic can stand between. A table write takes the SRAM port for
 one cycle; the read enables come from the slots' valid bits, and the two never
 meet (Interface, Concurrent requests).
+
+Registers without reset
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The registers below have no reset. Each is read only under a valid bit or
+write enable that is itself reset, and loads in the same clock that sets
+that bit, so the bit is never set over stale or unknown contents. After
+reset they stay unknown until their first load, and no output shows them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 25 25
+
+   * - register (RTL)
+     - bits
+     - loads with
+     - read only under
+   * - ``u_merge.window0_taps_q``, ``window0_group_q``, ``window0_mask_q``
+     - 64, 4, 8
+     - ``shape_valid[0]``
+     - ``window_valid_q[0]``
+   * - ``u_merge.window1_taps_q``, ``window1_group_q``, ``window1_mask_q``
+     - 64, 4, 8
+     - ``shape_valid[1]``
+     - ``window_valid_q[1]``
+   * - ``u_shape.u_copy0.rdata_q``, ``u_shape.shape_start0``
+     - 64, 5
+     - ``place_valid[0]``
+     - ``shape_valid[0]``
+   * - ``u_shape.u_copy1.rdata_q``, ``u_shape.shape_start1``
+     - 64, 5
+     - ``place_valid[1]``
+     - ``shape_valid[1]``
+   * - ``tw_addr_q``, ``tw_data_q``
+     - 8, 64
+     - ``tw_en`` at the pin
+     - ``tw_en_q``
+
+Every other register keeps its reset. The marker level ``level_q``,
+``out_q``, ``carry_q`` and the short-pulse deficit ``u_edge.deficit_q`` set
+the outputs after reset and the state from which the first run starts, and
+the four-state reset runs need them known. Every valid, run and error bit is
+reset, since each one qualifies registers without reset or drives an output.
+
+Short-pulse rule
+----------------
+
+The channel flags every marker pulse shorter than eight samples (Interface,
+Shaping, Marker rule). Release 1.3 added the rule to revision B as a
+metal-only change, and revision C carries it in the RTL.
+
+The rule is formed in P2 from the edge slots and a 3-bit state, the deficit
+``d = 8 - min(distance, 8)``, where the distance is the count of samples
+from the last transition to the end of the word before. A word is short
+where its first edge is valid and ``l0 < d``, or where its second edge is
+valid and ``l1 - l0 < 8`` (with ``l1 > l0``, that is ``l1[3] = l0[3]`` or
+``l1[2:0] < l0[2:0]``). After each word ``d`` takes the low three bits of
+the lane of its last valid edge where that lane's bit 3 is set, and 0
+otherwise, also for a word without a valid edge. The flag joins the D input
+of ``latch_error_q`` in P3, so the error keeps latency 10.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 16 60
+
+   * - register (RTL)
+     - reset
+     - clock and use
+   * - ``u_edge.deficit_q[2:0]``
+     - 0
+     - free-running ``clk``. Idle and flush words hold no valid edge and
+       clear it, so the first transition of a run is never short.
 
 Top
 ---
@@ -197,8 +319,10 @@ first placed cell area (141,075 um2 of cells and 242,615 um2 of SRAM need
 799,354 um2 of core at 48%) and rounded up to 200 rows, and is now frozen.
 The plan's estimate of 14,000 cells and 240,000 um2 per partition was high:
 synthesis gives about 7,400 cells at ``TAPS`` = 8, the largest value allowed.
-The shape copies
-(784.5 x 118.8 um) lie along the north and south edges at the far end from the
+Revision C synthesizes to 5,554 cells with 770 registers before scan, spares
+and repair, against 7,458 cells and 1,130 registers for release 1.3's
+function in the RTL (runs p03 and p00). The shape copies (784.5 x 118.8 um) lie
+along the north and south edges at the far end from the
 spine, and the descriptor banks (236.8 x 118.8 um) beside them at the spine
 end, all with their pins facing the logic band between the two rows. Data
 enters at the spine edge, passes the descriptor banks, runs away from the
@@ -225,14 +349,58 @@ of transition and data nets 0.8 ns, at every corner.
 
 Every flop is a scan flop. Clock gates (``sg13g2_slgcp_1`` behind
 ``epe_clock_gate``, test enable on ``scan_en``) gate each stage's registers by
-the run bit of the word entering the stage, and each edge slot's 256 window
-bits in P7 by its valid bit. The run, valid and polarity bits are clocked with
-their stage's free clock, so a stage whose data is held still passes a cleared
-run or valid bit on. Every gate enable includes the registered reset, so the
-synchronous reset reaches every gated flop. The SRAM clocks and the
-table-write registers are not gated; the SRAMs use their own enables. Chains
-are stitched by placement, four per partition and four in the top, at most
-1,000 flops each.
+the run bit of the word entering the stage, each edge slot's registers in P6
+and P7 by the slot's valid bit, and the table-write address and data by the
+write. The run, valid and polarity bits are clocked with their stage's free
+clock, so a stage whose data is held still passes a cleared run or valid bit
+on. A gate in front of registers with reset has the registered reset in its
+enable, so the synchronous reset reaches every one of them. The gates of the
+registers without reset have no such term. The top has no clock gates. The
+SRAM clocks are not gated, and the SRAMs use their own enables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - gate
+     - enable
+     - registers
+   * - ``u_edge.u_input_gate``
+     - ``mk_run`` or reset
+     - ``in_q`` (P1)
+   * - ``u_edge.u_edge_gate``
+     - ``in_run_q`` or reset
+     - marker level, edge lanes and edge index (P2)
+   * - ``u_desc.u_latch_gate``
+     - ``edge_run`` or reset
+     - lanes and bank order beside the SRAM inputs (P3)
+   * - ``u_desc.u_data_gate``
+     - ``latch_run_q`` or reset
+     - descriptors at the SRAM pins, lanes and bank order (P4)
+   * - ``u_timing.u_stage_gate``
+     - ``desc_run`` or reset
+     - ``last_q``, ``place_start0``, ``place_start1`` (P5)
+   * - ``u_shape.u_copy0_gate``, ``u_shape.u_copy1_gate``
+     - ``place_valid[0]``, ``place_valid[1]``
+     - the copy's ``rdata_q`` and ``shape_start0`` or ``shape_start1`` (P6)
+   * - ``u_merge.u_window0_gate``, ``u_merge.u_window1_gate``
+     - ``shape_valid[0]``, ``shape_valid[1]``
+     - the slot's taps, group and mask (P7)
+   * - ``u_merge.u_carry_gate``
+     - ``window_run_q`` or reset
+     - ``carry_q``
+   * - ``u_merge.u_out_gate``
+     - ``window_run_q`` or ``out_run_q`` or reset
+     - ``out_q``
+   * - ``u_write_gate``
+     - ``tw_en`` at the pin
+     - ``tw_addr_q``, ``tw_data_q``
+
+The gates of the copies and windows close on every run word without their
+slot's edge. The write gate closes whenever no table write is in progress,
+which holds for every run word, since tables are written only to idle
+channels (Interface, Concurrent requests). Chains are stitched by placement,
+four per partition and four in the top, at most 1,000 flops each.
 
 The reset must be held for at least 16 cycles. The top registers ``rst_n``
 and each partition registers it again, so a partition leaves reset one clock
@@ -254,9 +422,11 @@ Spare cells
 -----------
 
 Both levels carry clusters of spare cells, so that a later fix can be made in
-the metal layers alone. Every cluster holds the same cells, all of them cells
-that the design already uses. Each logic cell has a ``sg13g2_tielo`` of its
-own that holds all of its inputs low on a net of its own, and one
+the metal layers alone. Revision C keeps revision B's grid, places and mix,
+with every cluster complete, as the start of any later metal-only change.
+Every cluster holds the same cells, all of them cells that the design already
+uses. Each logic cell has a ``sg13g2_tielo`` of its own that holds all of its
+inputs low on a net of its own, and one
 ``sg13g2_tiehi`` holds the reset of both flops inactive. Every output is
 left open.
 
@@ -293,8 +463,8 @@ three rows of about 31 um with the widest cells spread over the rows.
 The clusters are placed at the end of the power-grid stage, before any other
 cell, at the settings ``spare_*`` of ``flow/channel/config.tcl`` and
 ``flow/top/config.tcl`` (``flow/common/spares.tcl``). They are FIXED, and
-every spare and tie net is ``dont_touch``, so that no repair, ECO or fill
-sizes, moves or removes them. A place that a macro, a blockage or another
+every spare and tie net is ``dont_touch``, so that no repair, later change or
+fill sizes, moves or removes them. A place that a macro, a blockage or another
 cluster takes moves to the nearest free place within 60 um, and the stage's
 ``spares.rpt`` gives the distance.
 
@@ -320,10 +490,11 @@ cluster takes moves to the nearest free place within 60 um, and the stage's
      - every cell within 200 um. Half the diagonal of a grid cell (226.56 x
        258.3 um) is 171.8 um
 
-A fix near the edge extractor of about 4 flops and 20 to 40 gates is
-expected. Four clusters lie within 130 um of its registers' mean place (the
-two at it, the grid cluster at (927, 562) and the one at the timing unit),
-with 8 flops and 44 logic cells in all.
+The four extra clusters serve a fix near the edge extractor of about 4
+flops and 20 to 40 gates. Four clusters lie within 130 um of the mean place
+of its registers in revision B's layout (the two at it, the grid cluster at
+(927, 562) and the one at the timing unit), with 8 flops and 44 logic cells
+in all.
 
 The spare flops are scan flops, since the scan swap runs before the
 power-grid stage, but they stay out of the scan chains. Their clock is tied
@@ -335,162 +506,12 @@ flops out while the tree is built and puts them back at their places, since
 the tree builder otherwise keeps its buffers out of the port bands (run
 e01).
 
-Release 1.3: short-pulse rule
------------------------------
-
-Release 1.3 flags a marker pulse shorter than eight samples (Interface,
-Shaping, Marker rule) as a metal-only change of revision B in both grades.
-The RTL, scripts and layouts of revision B stay as they are. The RTL change
-is a patch (``eco/rtl.patch``) that the build applies to a copy, and the
-layout change is the stage ``eco/short_pulse.tcl``, run on revision B's
-final partition database of each grade. The top is not changed.
-
-The rule is formed in P2 from the edge slots and a 3-bit state, the deficit
-``d = 8 - min(distance, 8)``, where the distance is the count of samples
-from the last transition to the end of the word before. A word is short
-where its first edge is valid and ``l0 < d``, or where its second edge is
-valid and ``l1 - l0 < 8`` (with ``l1 > l0``, that is ``l1[3] = l0[3]`` or
-``l1[2:0] < l0[2:0]``). After each word ``d`` takes the low three bits of
-the lane of its last valid edge where that lane's bit 3 is set, and 0
-otherwise, also for a word without a valid edge. The flag joins the D input
-of ``latch_error_q`` in P3, so the error keeps latency 10.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 24 16 60
-
-   * - register (RTL)
-     - reset
-     - clock and use
-   * - ``u_edge.deficit_q[2:0]``
-     - 0, through D
-     - free-running leaf of ``edge_valid``. Idle and flush words clear it.
-       A spare flop's reset pin stays tied inactive, so the registered reset
-       clears it through its D input.
-
-The rule needs 31 gates and 3 flops. Each cluster holds one XOR, one MUX,
-one AOI and one inverter, and the gates need four of each, so four clusters
-are the fewest. The stage takes the complete clusters nearest the mean place
-of the registers that the rule reads and writes, then gives each gate a cell
-of its role and swaps cells of a role between clusters while the estimated
-wire length falls. The mapping below is the stage's own, and the change list
-of each grade (``15_eco/changes.txt``) gives every cell, its place and the
-tie net cut.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 22 34 22 22
-
-   * - gate
-     - function
-     - 140 MHz
-     - 160 MHz
-   * - ``lane0_3_n``
-     - not l0[3]
-     - spare_15_inv
-     - spare_15_inv
-   * - ``lane0_0_n``
-     - not l0[0]
-     - spare_16_inv
-     - spare_16_inv
-   * - ``lane1_3_n``
-     - not l1[3]
-     - spare_17_inv
-     - spare_17_inv
-   * - ``first_held_n``
-     - nand of not reset and v0
-     - spare_16_nand1
-     - spare_16_nand0
-   * - ``second_held_n``
-     - nand of not reset and v1
-     - spare_16_nand0
-     - spare_15_nand0
-   * - ``second_high``
-     - v1 and l1[3]
-     - spare_15_and
-     - spare_15_and
-   * - ``first_high``
-     - not v1 and l0[3]
-     - spare_15_nor0
-     - spare_15_nor1
-   * - ``last_low_n_0 to _2``
-     - inverted lane bit of the last edge
-     - spare_16_aoi, 15_aoi, 18_aoi
-     - spare_17_aoi, 16_aoi, 16_aoi
-   * - ``deficit_next_0 to _2``
-     - next state
-     - spare_16_nor1, 15_nor1, 18_nor1
-     - spare_17_nor0, 16_nor1, 16_nor0
-   * - ``first_borrow_0``
-     - not l0[0] and d[0]
-     - spare_16_and
-     - spare_17_and
-   * - ``first_differ_1, _2``
-     - l0[i] xor d[i]
-     - spare_16_xor, 15_xor
-     - spare_17_xor, 16_xor
-   * - ``first_borrow_1, first_below``
-     - l0[2:0] < d, by bits
-     - spare_16_mux, 15_mux
-     - spare_17_mux, 16_mux
-   * - ``first_short_n, first_short``
-     - first edge short
-     - spare_15_nand1, 16_nor0
-     - spare_15_nand1, 15_nor0
-   * - ``second_borrow_0``
-     - not l1[0] and l0[0]
-     - spare_17_nor1
-     - spare_17_nor1
-   * - ``second_differ_1, _2``
-     - l1[i] xor l0[i]
-     - spare_17_xor, 18_xor
-     - spare_15_xor, 11_xor
-   * - ``second_borrow_1, second_below``
-     - l1[2:0] < l0[2:0], by bits
-     - spare_17_mux, 18_mux
-     - spare_15_mux, 11_mux
-   * - ``half_differ, half_same``
-     - l1[3] = l0[3]
-     - spare_17_aoi, 18_inv
-     - spare_11_aoi, 11_inv
-   * - ``second_long, second_short``
-     - second edge short
-     - spare_18_nor0, 17_nor0
-     - spare_11_nor1, 11_nor0
-   * - ``short``
-     - either edge short
-     - spare_16_or
-     - spare_15_or
-   * - ``error_next``
-     - new D of latch_error_q
-     - spare_17_or
-     - spare_17_or
-   * - ``deficit_0 to _2``
-     - state flops
-     - spare_16_flop1, 16_flop0, 15_flop1
-     - spare_17_flop0, 16_flop1, 16_flop0
-
-The clusters are 15, 16, 17 and 18 at 140 MHz and 11, 15, 16 and 17 at 160
-MHz, where the registers' mean place lies nearer the grid cluster 11 (120
-um) than cluster 18. Both use every XOR, MUX, AOI and inverter and all eight NOR cells of
-their four clusters, and no buffer.
-
-The old D net of ``latch_error_q`` (the AND of the inverted reset and
-``edge_error``) becomes an input of ``error_next``. The inverted reset of
-the new gates is taken from the net of the reset tree nearest the
-registers that has room for two more loads, and each flop's scan enable
-from the nearest net of the ``scan_en`` tree with room for one, so that no
-net passes the fanout limit of 8. The three flops join the chain ahead of
-``u_edge.edge_valid[0]`` by metal, so full scan holds and that chain grows
-by three. Every other cell, place and net stays, and the stage routes only
-the nets whose pins changed, after taking the metal fill off, and fills
-again after routing. Timing and design repair may use only spare buffers
-and inverters, and none was needed.
-
-A metal-only change consumes spares by design, so the reach of 150 um in the
-partition is a property of revision B's base. After release 1.3 the spare
-check reports the reach of the complete clusters that are left with its
-figure and does not hold it.
+The spare check holds the reach of 150 um in the partition and 200 um at the
+top on revision C's layouts. A metal-only change consumes spares, so after
+one the reach is a property of the base that it changed. ``make
+mask-record`` writes revision C's per-layer GDS digests and final DEF hashes
+of both levels and grades into ``runs/``, against which such a change is
+compared.
 
 Fill
 ----
@@ -579,15 +600,21 @@ the merged die with the partition's final layout.
      - budget
    * - partition
      - the SRAM halos and the gap between the two SRAMs of a row
-     - PART_FILL um2
-     - PART_ACTIV% of the partition
-     - 35.3%
+     - 26,525 um2
+     - 35.27% of the partition
+     - 35.2%
    * - top
      - the die margins, the channels between the partitions and the spine's
        halo
-     - TOP_FILL um2
-     - TOP_ACTIV% of the merged die
+     - 148,057 um2
+     - 36.03% of the merged die
      - 35.5%
+
+The figures are those of revision C in run p03, where the partition's fill
+takes 26,525 of its 31,833 um2 of room. The partition's budget was set again
+for revision C at 35.2%. Revision C has fewer flops, and the filler cells in
+their place carry less Activ (about 23 um2 where a flop carries about 31
+um2), so its placed layout reads 35.27% against revision B's 35.85%.
 
 Timing with fill
 ~~~~~~~~~~~~~~~~
@@ -718,15 +745,18 @@ r08). Without that cell the worst register lies 0.049 ns from the mean.
 The merge carry, a one-cycle recurrence with +0.027 ns on the release
 layout at 6.250 ns, keeps +0.598 ns at sign-off once the partition is
 synthesized against the grade's period, so it needs no change of placement
-or RTL.
+or RTL. In revision C it keeps +0.442 ns (run p03, Channel data path).
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 9fe7e56, the last commit that changed ``rtl/``.
-Both levels were routed and signed off on it (runs c07 and t09), and no run
-since has asked for an RTL change: the one fault found after routing (scan
-outputs unknown in functional mode) is mended where the scan chains are
-stitched. A later change to the RTL needs a reason from a sign-off report, a
-review finding or a failing test, named in its commit, and reruns the whole
+The RTL of releases 1.0 to 1.2 was frozen at commit 9fe7e56, on which both
+levels were first routed and signed off (runs c07 and t09). Revision C
+changes the RTL for the short-pulse rule and for power. Its RTL freeze is
+declared only once both grades have been routed and have passed the
+sign-off at all four configurations (``epe_channel``, ``epe_top``,
+``epe_channel-g160`` and ``epe_top-g160``). The README and the run record
+declare it and name its commit.
+A later change to the RTL needs a reason from a sign-off report, a review
+finding or a failing test, named in its commit, and reruns the whole
 sign-off of both levels.

@@ -26,7 +26,7 @@ decoding around them.
      - Descriptor and shape tables, marker level, edge index, latest
        placement and carry. Shapes one run word by steps 1 to 5 of
        Interface, Shaping, and sends the carry for an idle word. From
-       release 1.3 it also counts the samples since the latest transition
+       release 1.3 on it also counts the samples since the latest transition
        for the marker rule (Interface, Shaping, Marker rule).
    * - packet decoding
      - Open packet, start, count and shape group per stream. Table writes
@@ -184,7 +184,7 @@ A run prints a line for each group of checks, ``FIGURE cycles``, and
      - all of the above
    * - ``+test=short +seed=11``
      - 5,500
-     - The marker rule of release 1.3, see `Release 1.3`_.
+     - The short-pulse rule, see `Short-pulse rule`_.
      - Interface, Shaping, Marker rule
 
 Every run checks R1 at its power-up reset, with its outputs known and 0 from
@@ -201,15 +201,13 @@ and every run on a netlist, the scan shift and the four-state reset runs take
 them in. The spare flops stay unknown in a four-state run, since their clock
 is tied low, and they drive nothing, so no output sees them.
 
-Release 1.3
------------
+Short-pulse rule
+----------------
 
-Release 1.3 adds the marker rule for pulses shorter than eight samples
-(Interface, Shaping, Marker rule) to revision B as a metal-only change. The
-RTL, model and testbench of revision B stay frozen. Their changes are kept as
-patches in ``eco/`` (``rtl.patch``, ``model.patch`` and ``tb.patch``), which
-apply with ``patch -p1`` from the repository root to copies of the frozen
-files.
+Release 1.3 added the marker rule for pulses shorter than eight samples
+(Interface, Shaping, Marker rule) to revision B as a metal-only change, with
+the RTL, model and testbench changes kept as patches. Revision C carries the
+rule in ``rtl/``, ``model/`` and ``tb/``, and its testbench is the locked one.
 
 The model counts, per channel, the samples since the latest transition up to
 eight. Reset and idle words set the count to eight, and every run word adds
@@ -270,7 +268,9 @@ The segment expectations of ``+test=errors`` stay as they were, because the
 channels that a segment expects not to flag carry no run words, and every
 other channel is expected to flag already.
 
-These runs were made with the simulator on the RTL:
+These runs were made with the simulator on release 1.3's patched copies of
+the RTL, model and testbench. Revision C holds the rule's logic, the model and
+the testbench unchanged:
 
 .. list-table::
    :header-rows: 1
@@ -364,11 +364,12 @@ is set. The bench therefore runs on RTL only. A closing ``START`` and
 ``STOP`` are checked on ``sh_run``, and a closing sample word must come out
 shaped. The 31 cases take 2,157 checked cycles.
 
-``make packet-close`` runs it on the RTL and on the patched sources of
-release 1.3, and ``make test-packet-close`` runs it on a copy of the decoder
+``make packet-close`` runs it on the RTL, and ``make test-packet-close`` runs it on a copy of the decoder
 that no longer flags an incomplete group, where it must report failures. Both
-are steps of ``make ci``. In run s02 both passed, and the changed decoder
-gave 928 failed checks.
+are steps of ``make ci``. In run s02 both passed on release 1.2's RTL and on
+release 1.3's patched sources, and the changed decoder gave 928 failed
+checks. On revision C's RTL (run p03) the bench passed and the changed decoder
+gave 928 failed checks again.
 
 Figures
 -------
@@ -393,9 +394,17 @@ The directed testbench of `Closing packets`_ covers these cases.
 Mutant survivors
 ----------------
 
-The mutant runs of CI (commit 96ca845, ``make ci``) leave two survivors at
-each level, drawn among the control mutants. Each is listed here with the
-reason it cannot be seen at the ports under legal use. None was proved
+Mutants and coverage are judged on the locked testbench alone, as a release
+run judges them. On revision C (run p03, ``make ci`` of the working build)
+every level and grade caught 30 of 30 drawn mutants and 18 of 20 control
+mutants, with 100% of lines and branches covered (238 lines and 89 branches
+in the partition, 314 and 120 at the top). Of the mutants drawn in the new
+logic of P7 and P8, the shape copies and the table-write registers, all were
+caught but one, which the mutant check proved equivalent: the group term of
+lane 24's settled level in slot 1 held at 1, which differs only for a start
+lane of 24 or more, and the start lane never exceeds 22. No survivor lies in
+new logic, so no testbench patch is pending. Each survivor is listed here with
+the reason it cannot be seen at the ports under legal use. None was proved
 equivalent by the mutant check, so each stays a survivor.
 
 .. list-table::
@@ -416,15 +425,17 @@ equivalent by the mutant check, so each stays a survivor.
      - The run bit follows P1's run bit on the free clock, which reset
        clears, so it is 0 one cycle into any reset of the specified 16
        cycles.
-   * - channel, 101
+   * - channel, 100
      - ``first`` ignored when P5 forms the placement bound
      - A first word always follows a flush word or a reset. The flush word
        has no edge and leaves the bound at 0, as reset does, so restarting it
        at a first word changes nothing at the ports.
-   * - channel, 103
+   * - channel, 102
      - the reset of P8's run bit lost
      - As for top 95, one cycle into reset the bit follows its cleared input.
 
-Survivors 91, 95 and 103 would show only with a reset shorter than the
+Survivors 91, 95 and 102 would show only with a reset shorter than the
 specified minimum, which no run applies because the interface does not
-define it. Survivor 101 marks logic that the protocol never exercises.
+define it. Survivor 100 marks logic that the protocol never exercises. They
+are the survivors of release 1.2 (numbered 101 and 103 in the partition
+there), drawn again.
