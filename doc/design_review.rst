@@ -524,10 +524,24 @@ budget) was reviewed against the requirements, the testbench lock, release
        Run words fill cycles 1,593 to 3,994 of the testbench's 4,019.
      - medium
      - The power table by unit gives the whole run and the run words
-       alone. Every new gate closes during run words.
-     - The power tables in ``runs/``.
+       alone. Every new gate closes during run words, and a saving that
+       falls only while tables load is reported apart.
+     - The power tables of run record p01 (the table-write gate's 0.33 mW in
+       the SRAMs' data inputs falls only while tables load).
    * - P5
      - The power breakdown of the top in the plan did not add up.
      - low
      - Corrected from the instance reports of the sign-off's power.
-     - The first power table by unit in ``runs/``.
+     - Run record p01, whose first tables are release 1.3's function before
+       any power change (run p00), the top's own cells by class among them.
+   * - P6
+     - The plan put revision C's partition at about 46.5% utilization. Built,
+       it holds 113,587 um2 of cells at scan stitching in revision B's
+       outline, 44.5% of the core, below the floorplan band of 48% +- 3.
+     - low
+     - None within the plan, which keeps the outline and floorplan, and no
+       logic is added to reach a size. The item is listed open in
+       ``scripts/open_items.txt``, and both floorplan checks report it as
+       open and fail if it ever passes.
+     - ``make check-floorplan`` in CI and ``make top-signoff-scripts``, run
+       p03 (44.5% and 44.9% at 140 MHz, 45.0% placed at 160 MHz).
