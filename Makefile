@@ -31,6 +31,7 @@ include flow/channel/channel.mk
 include ci.mk
 include tests/tests.mk
 include power.mk
+include equiv/equiv.mk
 include tests/packet.mk
 include tests/trunk_check.mk
 include tests/spare_check.mk

@@ -13,7 +13,7 @@ GRADE_STEPS := channel-activ-budget channel-signoff top-activ-budget top-final t
     spare-check port-registers eol-report density-report fill-timing top-antenna-strict abstract-antenna \
     scan-shift-channel scan-shift-top xprop-netlist
 SIGNOFF_STEPS := $(GRADE_STEPS) abstract-antenna-bad test-port-registers test-trunk-check test-spare-check \
-    test-density-checks test-power-table xprop-rtl \
+    test-density-checks test-power-table xprop-rtl equiv test-equiv \
     $(foreach grade,$(GRADES),$(addprefix $(grade):,$(GRADE_STEPS)))
 
 .PHONY: top-signoff
