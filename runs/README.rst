@@ -324,6 +324,46 @@ in brackets.
      - 0
      - 166,001 (51.0%) at 140 MHz
      - e03_short_pulse_eco
+   * - p00
+     - release 1.3's function in the RTL, 7,458 cells
+     - partitions, sign-off power and slack
+     - +0.659 / +0.184
+     - 0
+     - +0.116 / +0.114
+     - 1 / 8
+     - 0
+     - not taken
+     - p01_power_steps
+   * - p01
+     - p00 with the compact windows
+     - partitions, sign-off power and slack
+     - +0.682 / +0.173
+     - 0
+     - +0.122 / +0.114
+     - 9 / 2
+     - 0
+     - not taken
+     - p01_power_steps
+   * - p02
+     - p01 with the copies' own gates
+     - partitions, sign-off power and slack
+     - +0.788 / +0.167
+     - 0
+     - +0.104 / +0.116
+     - 4 / 1
+     - 0
+     - not taken
+     - p01_power_steps
+   * - p03
+     - revision C, 5,550 cells
+     - both levels, whole sign-off; record rows renewed
+     - +0.794 / +0.182
+     - 0
+     - +0.114 / +0.109
+     - 1 / 4
+     - 0
+     - 126,502 (46.1%) at 140 MHz
+     - p01_power_steps
 
 g01 to g03 are runs of the 160 MHz grade, timed at 6.250 ns; where two
 figures stand, the first is the partition's and the second the top's. e03
@@ -331,6 +371,11 @@ and e04 are runs of release 1.3's metal-only ECO on release 1.2's final
 partition. Their ECO routes only the changed nets, so their overflow is that
 of the incremental route, and where two figures stand the first is the 140
 MHz ECO's and the second the 160 MHz ECO's.
+
+p00 to p03 are the builds of revision C's power steps, each at both grades;
+where two figures stand, the first is the 140 MHz partition's and the second
+the 160 MHz partition's, and the overflow is that of the partition's own
+global route, which detailed routing cleared.
 
 From c06 on, the partition is routed. Its WNS and hold are the sign-off's on
 the extracted layout with propagated clocks, the overflow is that of the
@@ -425,3 +470,7 @@ Records of other kinds:
        ``make signoff`` of all eight configurations from a clean checkout
        (81 steps, all SIGNOFF PASS), the ECO's four release runs, the ECO
        tops' record rows and both hand-offs
+   * - p01_power_steps
+     - revision C's power steps p00 to p03 at both grades: power by cell
+       class for the whole run and the run words, the 160 MHz paths, the
+       utilization and the Activ budget
