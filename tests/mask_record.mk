@@ -9,6 +9,7 @@ mask-record:
 	test ! -e $(MASK_RECORD) || { echo "mask-record: $(MASK_RECORD) exists"; exit 1; }
 	test ! -e $(LAYOUT_RECORD) || { echo "mask-record: $(LAYOUT_RECORD) exists"; exit 1; }
 	test -n "$(MASK_SOURCE)" || { echo "mask-record: name the run in MASK_SOURCE"; exit 1; }
+	echo "# make mask-record (tests/mask_record.mk), final DEFs of $(MASK_SOURCE)" > $(LAYOUT_RECORD)
 	for grade in "" $(GRADES); do \
 	    folder=build$${grade:+/$$grade}; \
 	    for level in epe_channel epe_top; do \
