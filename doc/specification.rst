@@ -752,11 +752,10 @@ RTL freeze
 
 The RTL of releases 1.0 to 1.2 was frozen at commit 9fe7e56, on which both
 levels were first routed and signed off (runs c07 and t09). Revision C
-changes the RTL for the short-pulse rule and for power. Its RTL freeze is
-declared only once both grades have been routed and have passed the
+changes the RTL for the short-pulse rule and for power, and its RTL is
+frozen at commit e699f26. Both grades were routed on it and passed the
 sign-off at all four configurations (``epe_channel``, ``epe_top``,
-``epe_channel-g160`` and ``epe_top-g160``). The README and the run record
-declare it and name its commit.
-A later change to the RTL needs a reason from a sign-off report, a review
-finding or a failing test, named in its commit, and reruns the whole
-sign-off of both levels.
+``epe_channel-g160`` and ``epe_top-g160``) in run p03, whose record runs
+renewed the rows of ``runs/signoff.csv``. A later change to the RTL needs a
+reason from a sign-off report, a review finding or a failing test, named in
+its commit, and reruns the whole sign-off of both levels.

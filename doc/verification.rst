@@ -321,6 +321,31 @@ are checked. The model counts from the last transition of every word, while
 the RTL counts from the kept edges. The two differ only after a word with
 more than two transitions, which has flagged already.
 
+Equivalence with release 1.3
+----------------------------
+
+Revision C changes the partition's registers for power but not what it does.
+``make equiv`` proves that the partition's RTL gives the same ``sh_data``,
+``sh_run`` and ``sh_err`` as release 1.3's RTL (a copy in
+``equiv/release_1_3``) in every cycle from reset, for every input sequence,
+in mode ``func`` (``scan_en`` held at 0, ``scan_out`` not compared).
+Registers are not paired, so the compact windows, the new gates and the
+registers without reset are all within its reach. Both sides start from the
+state that two cycles of reset leave, in which every register without reset
+is free and independent on the two sides. The four SRAMs are held to the
+same access on both sides in every cycle, and each read returns the same
+free word to both, so the proof covers any table contents. The miter is
+built with Yosys and proved by ABC's PDR, a full proof and not a bounded one,
+in 83 to 90 s. A behavioural SRAM model on both sides left the prover without
+an answer in 12 minutes, and bounded runs stalled near cycle 12, short of 40.
+The partition holds no sum wider than 10 bits.
+
+``make test-equiv`` swaps tap lanes 0 and 1 of edge 0 at the merge's input
+in a copy of the RTL and requires the check to fail with a counterexample,
+which it gives at cycle 9 in about 10 s. Both are steps of ``make signoff``.
+The check fails on a change that only adds an unused SRAM read, and it takes
+clock gates as ideal enables, so glitches and timing lie outside it.
+
 Closing packets
 ---------------
 
