@@ -364,6 +364,16 @@ in brackets.
      - 0
      - 126,502 (46.1%) at 140 MHz
      - p01_power_steps
+   * - r13
+     - revision C, clean checkout of 1b57082
+     - both levels of both grades, SIGNOFF PASS and release runs PASS
+     - +0.794 / +0.182
+     - 0
+     - +0.114 / +0.109
+     - 1 / 4
+     - 0
+     - 126,502 (46.1%) at 140 MHz
+     - r13_release_1_4
 
 g01 to g03 are runs of the 160 MHz grade, timed at 6.250 ns; where two
 figures stand, the first is the partition's and the second the top's. e03
@@ -372,7 +382,8 @@ partition. Their ECO routes only the changed nets, so their overflow is that
 of the incremental route, and where two figures stand the first is the 140
 MHz ECO's and the second the 160 MHz ECO's.
 
-p00 to p03 are the builds of revision C's power steps, each at both grades;
+p00 to p03 are the builds of revision C's power steps, each at both grades,
+and r13 the clean run of revision C;
 where two figures stand, the first is the 140 MHz partition's and the second
 the 160 MHz partition's, and the overflow is that of the partition's own
 global route, which detailed routing cleared.
@@ -474,3 +485,9 @@ Records of other kinds:
      - revision C's power steps p00 to p03 at both grades: power by cell
        class for the whole run and the run words, the 160 MHz paths, the
        utilization and the Activ budget
+   * - r13_release_1_4
+     - release 1.4, revision C signed off: one ``make signoff`` of a clean
+       checkout (45 steps, all four SIGNOFF PASS), the four release runs, the
+       record rows, both hand-offs, the recorded DEF hashes and mask digests,
+       the power before and after, and the rebuild of release 1.3 in a fresh
+       clone
