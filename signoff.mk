@@ -8,7 +8,8 @@ export SIGNOFF_ARGS
 # the steps of one grade, run for release 1.0 and then, as GRADE:STEP, for each further
 # grade
 GRADES := g160
-GRADE_STEPS := channel-activ-budget channel-signoff top-activ-budget top-final top-signoff top-signoff-scripts \
+GRADE_STEPS := check-floorplan test-open-items test-utilization-placed \
+    channel-activ-budget channel-signoff top-activ-budget top-final top-signoff top-signoff-scripts \
     power-table power-window \
     spare-check port-registers eol-report density-report fill-timing top-antenna-strict abstract-antenna \
     scan-shift-channel scan-shift-top xprop-netlist

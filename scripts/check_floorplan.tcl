@@ -1,7 +1,7 @@
 source flow/common/kit.tcl
 source flow/channel/config.tcl
+source scripts/utilization_band.tcl
 
-set utilization_tolerance 3.0
 set top_signal_layer Metal5
 set supply_pin_layer TopMetal1
 
@@ -26,26 +26,18 @@ proc layer_number {name} {
     [[ord::get_db_tech] findLayer $name] getRoutingLevel
 }
 
-# utilization of the core by cells and macros, fill and decap aside
-set cell_area 0
-set macro_area 0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    set area [expr {double([$master getWidth]) * [$master getHeight]}]
-    if {[$master isBlock]} {
-        set macro_area [expr {$macro_area + $area}]
-    } elseif {![regexp {^sg13g2_(fill|decap)_} [$master getName]]} {
-        set cell_area [expr {$cell_area + $area}]
-    }
-}
-set core_area [expr {double([$core dx]) * [$core dy]}]
-set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set fitting_height [expr {($cell_area + $macro_area) / ($target_utilization / 100.0) / [$core dx] / $dbu}]
-item_result utilization [expr {abs($utilization - $target_utilization) <= $utilization_tolerance}] \
-    [format "utilization %.1f%% against %.1f%% +- %.1f (cells %.0f um2, macros %.0f um2; a height of %.1f um would give %.1f%%)" \
-        $utilization $target_utilization $utilization_tolerance \
-        [expr {$cell_area / $dbu / $dbu}] [expr {$macro_area / $dbu / $dbu}] $fitting_height $target_utilization]
+# utilization of the core by cells and macros, fill and decap aside, in the band of scan
+# stitching
+lassign [utilization_band stitched] target tolerance band_source
+lassign [core_utilization $block] utilization cell_um2 macro_um2
+set core_um2 [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+set core_width [ord::dbu_to_microns [$core dx]]
+set rows [expr {[ord::dbu_to_microns [$core dy]] / $row_height}]
+set fitting_rows [expr {($cell_um2 + $macro_um2) / ($target / 100.0) / $core_width / $row_height}]
+puts [format "info: utilization band %.2f +- %.2f at scan stitching, from %s" $target $tolerance $band_source]
+item_result utilization [expr {abs($utilization - $target) <= $tolerance}] \
+    [format "utilization %.2f%% at scan stitching against %.2f%% +- %.2f (cells %.0f um2, macros %.0f um2, core %.0f um2 of %.0f rows; %.1f rows would give %.2f%%)" \
+        $utilization $target $tolerance $cell_um2 $macro_um2 $core_um2 $rows $fitting_rows $target]
 
 # shape copies at the west end, descriptor banks at the east end, the north row upright
 # and the south row mirrored so that their pins face the logic band

@@ -1,7 +1,8 @@
+source flow/common/kit.tcl
+source flow/channel/config.tcl
+source scripts/utilization_band.tcl
 set partition epe_channel
 set max_channel 30.0
-set target_utilization 48.0
-set utilization_tolerance 3.0
 set failures 0
 
 proc result {ok text} {
@@ -69,25 +70,17 @@ proc check_channels {block} {
     result [expr {$channels == 2}] "$channels plain channels between partitions, one in each column"
 }
 
-# utilization of the partition's placed core by cells and macros, fill and decap aside
+# utilization of the partition's core by cells and macros, fill and decap aside, at
+# placement with spares, in the band of the partition's configuration: the requirements'
+# figure
 proc check_utilization {block} {
-    set cell_area 0.0
-    set macro_area 0.0
-    foreach inst [$block getInsts] {
-        set master [$inst getMaster]
-        set area [expr {double([$master getWidth]) * [$master getHeight]}]
-        if {[$master isBlock]} {
-            set macro_area [expr {$macro_area + $area}]
-        } elseif {![regexp {^sg13g2_(fill|decap)_} [$master getName]]} {
-            set cell_area [expr {$cell_area + $area}]
-        }
-    }
-    set core [$block getCoreArea]
-    set utilization [expr {100.0 * ($cell_area + $macro_area) / ([$core dx] * double([$core dy]))}]
+    lassign [utilization_band placed] target tolerance source
+    lassign [core_utilization $block] utilization cell_um2 macro_um2
+    puts [format "info: utilization band %.2f +- %.2f at placement, from %s" $target $tolerance $source]
     result [expr {[$block getName] eq $::partition}] "[$block getName] is the partition"
-    item_result utilization [expr {abs($utilization - $::target_utilization) <= $::utilization_tolerance}] \
-        [format "partition utilization %.1f%% against %.1f%% +- %.1f" \
-            $utilization $::target_utilization $::utilization_tolerance]
+    item_result utilization [expr {abs($utilization - $target) <= $tolerance}] \
+        [format "partition utilization %.2f%% at placement with spares against %.2f%% +- %.2f (cells %.0f um2, macros %.0f um2)" \
+            $utilization $target $tolerance $cell_um2 $macro_um2]
 }
 
 read_db $::env(DB)

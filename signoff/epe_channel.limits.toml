@@ -28,7 +28,8 @@ top_supply_layer = "TopMetal1"
 figure = "bench_samples_per_clock"
 min = 16
 
-# outline at RTL freeze: cells and SRAMs at 48% utilization
+# outline of revision D: cells and SRAMs at 48% utilization at placement, 1,059.84 um wide,
+# at most 188 rows of 3.78 um
 [[goal]]
 figure = "die_area_um2"
-max = 801400
+max = 753200

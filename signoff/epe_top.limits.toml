@@ -72,7 +72,7 @@ min = 16
 figure = "bench_latency_cycles"
 max = 12
 
-# outline at RTL freeze: four partition outlines, the spine and the channels
+# outline of revision D: four partition outlines, the spine and the channels
 [[goal]]
 figure = "die_area_um2"
-max = 4468300
+max = 4208800

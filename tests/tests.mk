@@ -115,23 +115,59 @@ abstract-antenna-bad:
 	grep -E '^tw_data\[16\] +INPUT .* FAIL missing from the LEF$$' $$report; \
 	tail -n 1 $$report | grep -E '^FAIL: [0-9]+ pins, [0-9]+ compared, 2 failed, 1 missing from the LEF, 0 missing from the layout, 0 unparsed lines$$'
 
-# the floorplan check with no open list must fail on the partition's utilization, and
-# with a list that names no item of the own checks must stop
+# the open list of the own checks, on the floorplan check at scan stitching, in cases that
+# need no live miss: with the list empty the check passes and prints its figure; a list
+# naming that passing item fails as listed open; a list naming no item of the own checks
+# stops the check; and the band moved by one point past the figure fails
 OPEN_ITEMS_TEST := $(TESTS_OUT)/open_items
+# $(call floorplan_case,NAME,OPEN LIST,TARGET): runs the check, its status in status_NAME
+floorplan_case = status=0; ( OPEN_ITEMS=$(2) UTILIZATION_TARGET=$(3) FLOORPLAN_DB=$< \
+    $(call layout,scripts/check_floorplan.tcl,$(OPEN_ITEMS_TEST)/$(1).log) ) > /dev/null || status=$$?
 
 .PHONY: test-open-items
 test-open-items: $(CHANNEL)/$(FLOORPLAN_STAGE)/$(FLOORPLAN_STAGE).odb
 	rm -rf $(OPEN_ITEMS_TEST) && mkdir -p $(OPEN_ITEMS_TEST)
+	printf 'utilization a reason\n' > $(OPEN_ITEMS_TEST)/listed.txt
 	printf 'chains a reason\n' > $(OPEN_ITEMS_TEST)/unknown.txt
-	status=0; \
-	( OPEN_ITEMS= FLOORPLAN_DB=$< $(call layout,scripts/check_floorplan.tcl,$(OPEN_ITEMS_TEST)/none.log) ) || status=$$?; \
-	test $$status -ne 0 || { echo "test-open-items: the check passed without its open list"; exit 1; }; \
-	grep '^FAIL: utilization ' $(OPEN_ITEMS_TEST)/none.log \
-	    || { echo "test-open-items: no utilization failure without the open list"; exit 1; }
-	status=0; \
-	( OPEN_ITEMS=$(OPEN_ITEMS_TEST)/unknown.txt FLOORPLAN_DB=$< \
-	    $(call layout,scripts/check_floorplan.tcl,$(OPEN_ITEMS_TEST)/unknown.log) ) || status=$$?; \
+	$(call floorplan_case,empty,,); \
+	test $$status -eq 0 || { tail -n 5 $(OPEN_ITEMS_TEST)/empty.log; echo "test-open-items: the check failed with an empty list"; exit 1; }
+	grep -E '^pass: utilization [0-9.]+% at scan stitching against ' $(OPEN_ITEMS_TEST)/empty.log \
+	    || { echo "test-open-items: the check printed no utilization"; exit 1; }
+	$(call floorplan_case,listed,$(OPEN_ITEMS_TEST)/listed.txt,); \
+	test $$status -ne 0 || { echo "test-open-items: the check took a list naming a passing item"; exit 1; }; \
+	grep '^FAIL: utilization .*, but utilization is listed open in ' $(OPEN_ITEMS_TEST)/listed.log \
+	    || { echo "test-open-items: the passing item is not reported as listed open"; exit 1; }
+	$(call floorplan_case,unknown,$(OPEN_ITEMS_TEST)/unknown.txt,); \
 	test $$status -ne 0 || { echo "test-open-items: the check took a list naming no item"; exit 1; }; \
 	grep 'chains in .* is no item of the own checks' $(OPEN_ITEMS_TEST)/unknown.log \
 	    || { echo "test-open-items: the unknown name is not reported"; exit 1; }
-	@echo "test-open-items: the check fails without its open list and stops on an unknown name"
+	figure=$$(sed -n 's/^pass: utilization \([0-9.]*\)% at scan stitching against [0-9.]*% +- \([0-9.]*\) .*/\1 \2/p' \
+	    $(OPEN_ITEMS_TEST)/empty.log); \
+	target=$$(echo $$figure | awk '{ printf "%.2f", $$1 + $$2 + 1.0 }'); \
+	echo "test-open-items: figure and tolerance $$figure, band moved to $$target"; \
+	$(call floorplan_case,moved,,$$target); \
+	test $$status -ne 0 || { echo "test-open-items: the check passed with the band moved"; exit 1; }; \
+	grep "^FAIL: utilization .* against $$target% " $(OPEN_ITEMS_TEST)/moved.log \
+	    || { echo "test-open-items: no utilization failure with the band moved"; exit 1; }
+	@echo "test-open-items: the empty list passes; a listed passing item, an unknown name and the band moved by one point fail"
+
+# the utilization check at placement with spares, with the band moved by one point past the
+# partition's figure, must fail
+UTILIZATION_TEST := $(TESTS_OUT)/utilization_placed
+
+.PHONY: test-utilization-placed
+test-utilization-placed: $(PARTITION_PLACED)
+	rm -rf $(UTILIZATION_TEST) && mkdir -p $(UTILIZATION_TEST)
+	( CHECK=utilization OPEN_ITEMS= DB=$< \
+	    $(call layout,scripts/top_floorplan_checks.tcl,$(UTILIZATION_TEST)/configured.log) )
+	figure=$$(sed -n 's/^pass: partition utilization \([0-9.]*\)% at placement with spares against [0-9.]*% +- \([0-9.]*\) .*/\1 \2/p' \
+	    $(UTILIZATION_TEST)/configured.log); \
+	test -n "$$figure" || { echo "test-utilization-placed: no figure in the passing run"; exit 1; }; \
+	target=$$(echo $$figure | awk '{ printf "%.2f", $$1 + $$2 + 1.0 }'); \
+	echo "test-utilization-placed: figure and tolerance $$figure, band moved to $$target"; \
+	status=0; ( CHECK=utilization OPEN_ITEMS= UTILIZATION_TARGET=$$target DB=$< \
+	    $(call layout,scripts/top_floorplan_checks.tcl,$(UTILIZATION_TEST)/moved.log) ) > /dev/null || status=$$?; \
+	test $$status -ne 0 || { echo "test-utilization-placed: the check passed with the band moved"; exit 1; }; \
+	grep "^FAIL: partition utilization .* against $$target% " $(UTILIZATION_TEST)/moved.log \
+	    || { echo "test-utilization-placed: no utilization failure with the band moved"; exit 1; }
+	@echo "test-utilization-placed: the band moved by one point past the figure fails"

@@ -227,4 +227,5 @@ FLOORPLAN_STAGE ?= 8_scan_chains
 OPEN_ITEMS ?= scripts/open_items.txt
 check-floorplan: $(CHANNEL)/$(FLOORPLAN_STAGE)/$(FLOORPLAN_STAGE).odb
 	OPEN_ITEMS=$(OPEN_ITEMS) FLOORPLAN_DB=$< $(call layout,scripts/check_floorplan.tcl,$(CHANNEL)/check_floorplan.log)
+	grep '^info: utilization\|utilization ' $(CHANNEL)/check_floorplan.log
 	tail -n 20 $(CHANNEL)/check_floorplan.log

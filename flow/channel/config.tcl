@@ -4,12 +4,23 @@ set sdc_func [mode_sdc $design func]
 set sdc_shift [mode_sdc $design shift]
 
 # floorplan
-# the width is one macro row and its gap. the height gives the target utilization
-# over the first placed cell area (run c02) and is frozen since
+# the width is one macro row and its gap. the height is a whole number of rows of 3.78 um:
+# revision D's 187 rows are the count whose utilization at placement with spares lies
+# nearest the target at both grades, derived in the specification from the cell and SRAM
+# areas at scan stitching of run r13 (revision B and C had 200 rows, 756.00 um)
 set die_width 1059.84
-set die_height 756.00
-set target_utilization 48.0
+set row_height 3.78
+set die_rows 187
+set die_height [format %.2f [expr {$die_rows * $row_height}]]
 set site CoreSite
+
+# utilization of the core by cells and SRAMs, fill and decap aside, read by both floorplan
+# checks: the requirements' figure is held at placement with spares, at both grades; at
+# scan stitching, where the continuous-integration check reads it, the band is wider,
+# since placement adds the spares, the tie cells and the repairs
+set target_utilization 48.0
+set utilization_tolerance_placed 0.5
+set utilization_tolerance_stitched 3.0
 
 # macros
 set shape_master RM_IHPSG13_1P_256x64_c2_bm_bist
@@ -36,14 +47,16 @@ set macro_strap_pitch 12.0
 
 # spare cells, fixed before placement: a grid of clusters over the logic band, and four
 # more at the units that a metal-only fix will most likely touch, two of them at the edge
-# extractor. those places are the mean register places of the release layout (run r04)
+# extractor. those places are the mean places of each unit's registers in revision D's
+# own placement (run d01, with spares, the mean of both grades); the spare check reports
+# each unit cluster's distance from its unit's register mean in the layout it reads
 set spare_columns 4
 set spare_rows 4
 set spare_places {
-    {u_edge 940 567}
-    {u_edge 940 567}
-    {u_timing 817 533}
-    {u_merge 753 323}
+    {u_edge 962 521}
+    {u_edge 962 521}
+    {u_timing 813 488}
+    {u_merge 787 312}
 }
 set spare_cluster_rows 3
 set spare_search 60.0
