@@ -220,6 +220,48 @@ if {![dict size $centres]} {
         $worst_cluster $spare_reach]
 }
 
+# in the partition, each unit cluster's distance from the mean place of its unit's
+# registers, within the search distance of the cluster's placement
+set unit_lines {}
+if {$::env(LEVEL) eq "epe_channel"} {
+    set first_unit [expr {$spare_columns * $spare_rows}]
+    set index 0
+    foreach place $spare_places {
+        lassign $place unit
+        set cluster [expr {$first_unit + $index}]
+        incr index
+        set sx 0.0
+        set sy 0.0
+        set registers 0
+        foreach inst [$block getInsts] {
+            if {![[$inst getMaster] isSequential] || ![string match $unit.* [$inst getName]]} continue
+            lassign [centre [$inst getBBox]] x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+            incr registers
+        }
+        if {!$registers} {
+            fail "unit $unit of cluster [format %02d $cluster] has no registers"
+            continue
+        }
+        if {![dict exists $centres $cluster]} {
+            fail "unit cluster [format %02d $cluster] of $unit is not complete"
+            continue
+        }
+        lassign [dict get $centres $cluster] cx cy
+        set mx [expr {$sx / $registers}]
+        set my [expr {$sy / $registers}]
+        set distance [expr {hypot($cx - $mx, $cy - $my) / $dbu}]
+        set line [format "unit cluster %02d of %s at (%.1f, %.1f) um, %.1f um from the mean of its %d registers at (%.1f, %.1f), at most %.0f" \
+            $cluster $unit [expr {$cx / $dbu}] [expr {$cy / $dbu}] $distance $registers [expr {$mx / $dbu}] \
+            [expr {$my / $dbu}] $spare_search]
+        lappend unit_lines $line
+        if {$distance > $spare_search} {
+            fail $line
+        }
+    }
+}
+
 # utilization of the core by cells and macros, fill and decap aside, with and without
 # the spares
 set area {all 0.0 spares 0.0}
@@ -246,6 +288,10 @@ dict for {name entry} $listed {
 set reach [expr {$worst_cell eq "" ? "no reach" : [format "worst reach %.1f um of %.0f (%s to cluster %02d)" \
     $worst_um $spare_reach $worst_cell $worst_cluster]}]
 
+foreach line $unit_lines {
+    puts $report $line
+    puts "spares: $line"
+}
 set summary [format "spares: %d clusters, %d complete, %d cells of %.1f um2; utilization %.2f%% with the spares, %.2f%% without; %s; %d failures" \
     [dict size $clusters] [llength $complete] [llength $spares] [expr {[dict get $area spares] / $dbu / $dbu}] \
     $with $without $reach $failures]
