@@ -221,44 +221,26 @@ if {![dict size $centres]} {
 }
 
 # in the partition, each unit cluster's distance from the mean place of its unit's
-# registers, within the search distance of the cluster's placement
+# registers, within the search distance of the cluster's placement. an incomplete cluster
+# has failed above
 set unit_lines {}
 if {$::env(LEVEL) eq "epe_channel"} {
-    set first_unit [expr {$spare_columns * $spare_rows}]
-    set index 0
+    set cluster [expr {$spare_columns * $spare_rows}]
     foreach place $spare_places {
         lassign $place unit
-        set cluster [expr {$first_unit + $index}]
-        incr index
-        set sx 0.0
-        set sy 0.0
-        set registers 0
-        foreach inst [$block getInsts] {
-            if {![[$inst getMaster] isSequential] || ![string match $unit.* [$inst getName]]} continue
-            lassign [centre [$inst getBBox]] x y
-            set sx [expr {$sx + $x}]
-            set sy [expr {$sy + $y}]
-            incr registers
+        if {[lsearch -exact $complete $cluster] >= 0} {
+            set result [spare_unit_distance $block $cluster $unit $spare_search]
+            if {![llength $result]} {
+                fail [format "unit cluster %02d: no registers of %s" $cluster $unit]
+            } else {
+                lassign $result ok line
+                lappend unit_lines $line
+                if {!$ok} {
+                    fail $line
+                }
+            }
         }
-        if {!$registers} {
-            fail "unit $unit of cluster [format %02d $cluster] has no registers"
-            continue
-        }
-        if {![dict exists $centres $cluster]} {
-            fail "unit cluster [format %02d $cluster] of $unit is not complete"
-            continue
-        }
-        lassign [dict get $centres $cluster] cx cy
-        set mx [expr {$sx / $registers}]
-        set my [expr {$sy / $registers}]
-        set distance [expr {hypot($cx - $mx, $cy - $my) / $dbu}]
-        set line [format "unit cluster %02d of %s at (%.1f, %.1f) um, %.1f um from the mean of its %d registers at (%.1f, %.1f), at most %.0f" \
-            $cluster $unit [expr {$cx / $dbu}] [expr {$cy / $dbu}] $distance $registers [expr {$mx / $dbu}] \
-            [expr {$my / $dbu}] $spare_search]
-        lappend unit_lines $line
-        if {$distance > $spare_search} {
-            fail $line
-        }
+        incr cluster
     }
 }
 

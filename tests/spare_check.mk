@@ -1,5 +1,7 @@
 SPARE_CHECK_BAD = $(TESTS_OUT)/spare_check_bad
 SPARE_CASES := input output cluster
+# the partition's alone: a unit cluster moved away from its unit's registers
+SPARE_CHANNEL_CASES := unit
 
 .PHONY: test-spare-check
 
@@ -13,7 +15,7 @@ test-spare-check: $(CHANNEL)/final/epe_channel.odb $(TOP)/final/epe_top.odb
 	rm -rf $(SPARE_CHECK_BAD)/*
 	for level in epe_channel epe_top; do \
 	    db=$$(test $$level = epe_top && echo $(TOP)/final/epe_top.odb || echo $(CHANNEL)/final/epe_channel.odb); \
-	    for case in $(SPARE_CASES); do \
+	    for case in $(SPARE_CASES) $$(test $$level = epe_channel && echo $(SPARE_CHANNEL_CASES)); do \
 	        name=$${level}_$$case; \
 	        ( SOURCE_DB=$$db CASE=$$case BAD_DB=$(SPARE_CHECK_BAD)/$$name.odb EXPECTED=$(SPARE_CHECK_BAD)/$$name.expected \
 	            $(call layout,tests/cases/spare_check_bad.tcl,$(SPARE_CHECK_BAD)/$${name}_bad.log) ) || exit 1; \

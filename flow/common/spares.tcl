@@ -317,3 +317,39 @@ proc spare_flops_restore {saved} {
     }
     puts "spares: [llength $saved] spare flops back in place"
 }
+
+# the distance of a unit cluster from the mean place of its unit's registers, those whose
+# names begin with UNIT and a dot: a line for the report, and whether it lies within
+# LIMIT um. the cluster's centre is the middle of its cells' extent. nothing where the
+# cluster has no cells or the unit no registers
+proc spare_unit_distance {block cluster unit limit} {
+    set dbu [$block getDbUnitsPerMicron]
+    set boxes {}
+    set sx 0.0
+    set sy 0.0
+    set registers 0
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[string match [spare_name $cluster *] $name]} {
+            lappend boxes [$inst getBBox]
+        } elseif {[[$inst getMaster] isSequential] && [string match $unit.* $name]} {
+            set box [$inst getBBox]
+            set sx [expr {$sx + ([$box xMin] + [$box xMax]) / 2.0}]
+            set sy [expr {$sy + ([$box yMin] + [$box yMax]) / 2.0}]
+            incr registers
+        }
+    }
+    if {![llength $boxes] || !$registers} {
+        return {}
+    }
+    set cx [expr {([tcl::mathfunc::min {*}[lmap box $boxes {$box xMin}]] \
+        + [tcl::mathfunc::max {*}[lmap box $boxes {$box xMax}]]) / 2.0 / $dbu}]
+    set cy [expr {([tcl::mathfunc::min {*}[lmap box $boxes {$box yMin}]] \
+        + [tcl::mathfunc::max {*}[lmap box $boxes {$box yMax}]]) / 2.0 / $dbu}]
+    set mx [expr {$sx / $registers / $dbu}]
+    set my [expr {$sy / $registers / $dbu}]
+    set distance [expr {hypot($cx - $mx, $cy - $my)}]
+    list [expr {$distance <= $limit}] [format \
+        "unit cluster %02d of %s at (%.1f, %.1f) um, %.1f um from the mean of its %d registers at (%.1f, %.1f), at most %.0f" \
+        $cluster $unit $cx $cy $distance $registers $mx $my $limit]
+}

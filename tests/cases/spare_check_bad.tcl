@@ -87,6 +87,25 @@ switch -- $::env(CASE) {
         }
         set expected [format "FAIL: cluster %02d incomplete, without xor" $last]
     }
+    unit {
+        # the partition's first unit cluster moved 100 um west of its place, away from
+        # its unit's registers
+        source flow/common/kit.tcl
+        source flow/channel/config.tcl
+        set cluster [expr {$spare_columns * $spare_rows}]
+        set unit [lindex $spare_places 0 0]
+        set shift [expr {100 * [$block getDbUnitsPerMicron]}]
+        foreach inst [$block getInsts] {
+            if {![string match [spare_name $cluster *] [$inst getName]]} continue
+            edit_spare $inst {
+                lassign [$inst getLocation] x y
+                $inst setPlacementStatus PLACED
+                $inst setLocation [expr {$x - $shift}] $y
+                $inst setPlacementStatus FIRM
+            }
+        }
+        set expected "FAIL: [lindex [spare_unit_distance $block $cluster $unit $spare_search] 1]"
+    }
     default {
         error "spare check case: no case $::env(CASE)"
     }
