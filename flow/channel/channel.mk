@@ -89,8 +89,10 @@ $(CHANNEL)/final/epe_channel.gds: $(CHANNEL)/final/gds.key
 	$(call device_fill,$(@D),epe_channel.def,epe_channel.routed.gds,epe_channel.gds)
 
 # the Activ budget on the placed partition, with filler cells in its rows and the fill
-# that the GDS will get
-CHANNEL_ACTIV_BUDGET ?= 35.2
+# that the GDS will get. made again for revision D, whose shorter outline holds fewer rows
+# of filler cells beside the same SRAM halos and fill (35.72% and 35.74% placed at 140
+# and 160 MHz in the working build; revision C's budget was 35.2% for 35.27%)
+CHANNEL_ACTIV_BUDGET ?= 35.7
 
 .PHONY: channel-activ-budget
 channel-activ-budget: $(CHANNEL)/9_detail_place/9_detail_place.odb scripts/placed_fill.tcl scripts/device_fill.py
