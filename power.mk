@@ -61,26 +61,52 @@ power_run = LEF="$(power_lef_$(1))" LIBERTY="$(firstword $(call POWER_KIT,libs t
     $(OPENROAD) -no_splash -no_init -exit scripts/power_instances.tcl > $(POWER_OUT)/$(2)/$(1)/power/power.log 2>&1 \
     || { tail -20 $(POWER_OUT)/$(2)/$(1)/power/power.log; exit 1; }
 
+# each step reruns on a key of its inputs' content, never on file dates, and reads the
+# final layouts without making them: they are hashed in the key's recipe, not named as
+# make prerequisites, so that a call whose layouts lie in another build (POWER_LAYOUTS)
+# never remakes them, and a missing one stops the step
+# the key holds the inputs' hashes in a fixed order, without their paths, so that a copy
+# of the layouts and outputs elsewhere, dates kept, reruns nothing
+# $(call power_key,FILES,EXTRA WORDS)
+define power_key
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) | cut -d ' ' -f 1; echo "$(2)"; } > $@.new \
+	    || { rm -f $@.new; echo "power: an input of $@ is missing"; exit 1; }
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "power: $@ changed"; fi
+endef
+
+# the bench's sources: the design description's bench files and the testbench and model
+power_bench_files = $(POWER_ROOT)/designs/$(1)$(POWER_DESIGN_SUFFIX).json \
+    $(addprefix $(POWER_ROOT)/,$(shell python3 -c "import json, sys; print(' '.join(json.load(open(sys.argv[1]))['bench']['files']))" \
+        $(POWER_ROOT)/designs/$(1)$(POWER_DESIGN_SUFFIX).json)) \
+    $(sort $(wildcard $(POWER_ROOT)/tb/* $(POWER_ROOT)/model/*))
+power_run_files = $(power_lef_$(1)) $(firstword $(call POWER_KIT,libs typ)) $(power_macros_$(1)) \
+    $(POWER_LAYOUTS)/$(1)/final/$(1).def $(power_spef_$(1)) $(power_sdc_$(1))
+
 # the dump is removed once counted, since it takes up to half a gigabyte and the run
 # takes seconds
 # $(call power_level,LEVEL)
 define power_level
-$(POWER_OUT)/activity/$(1)/summary.txt: scripts/power_bench.py scripts/power_activity.py $(TEST_MODELS) \
-    $(POWER_ROOT)/designs/$(1)$(POWER_DESIGN_SUFFIX).json $(power_netlists_$(1))
-	rm -rf $$(@D) && mkdir -p $$(@D)
+$(POWER_OUT)/activity/$(1)/key: scripts/power_bench.py scripts/power_activity.py tools/tools.mk FORCE
+	$$(call power_key,$$(filter-out FORCE,$$^) $(TEST_MODELS) $(call power_bench_files,$(1)) $(power_netlists_$(1)),$(power_dumps_$(1)))
+
+$(POWER_OUT)/activity/$(1)/summary.txt: $(POWER_OUT)/activity/$(1)/key
+	rm -rf $$(@D)/run && mkdir -p $$(@D)/run
 	python3 scripts/power_bench.py --design $(POWER_ROOT)/designs/$(1)$(POWER_DESIGN_SUFFIX).json \
 	    --root $(POWER_ROOT) --models $(TEST_MODELS) $(addprefix --netlist ,$(power_netlists_$(1))) \
-	    $(addprefix --dump ,$(power_dumps_$(1))) --out $$(@D)
-	$$(call simulate,$$(@D)/files.f,power_bench,1,,$$(@D)/sim.log) || { tail -20 $$(@D)/sim.log; exit 1; }
-	grep -q '^BENCH PASS$$$$' $$(@D)/sim.log || { tail -20 $$(@D)/sim.log; exit 1; }
-	python3 scripts/power_activity.py --vcd $$(@D)/run.vcd $(addprefix --scope power_bench.bench.,$(power_dumps_$(1))) \
-	    --run sh_run --log $$(@D)/sim.log --period-ns $$$$(cat $$(@D)/period_ns) --design $(1) \
+	    $(addprefix --dump ,$(power_dumps_$(1))) --out $$(@D)/run
+	$$(call simulate,$$(@D)/run/files.f,power_bench,1,,$$(@D)/run/sim.log) || { tail -20 $$(@D)/run/sim.log; exit 1; }
+	grep -q '^BENCH PASS$$$$' $$(@D)/run/sim.log || { tail -20 $$(@D)/run/sim.log; exit 1; }
+	python3 scripts/power_activity.py --vcd $$(@D)/run/run.vcd $(addprefix --scope power_bench.bench.,$(power_dumps_$(1))) \
+	    --run sh_run --log $$(@D)/run/sim.log --period-ns $$$$(cat $$(@D)/run/period_ns) --design $(1) \
 	    --whole $$(@D)/whole.saif --window $$(@D)/window.saif --summary $$(@D)/summary.new
-	rm $$(@D)/run.vcd
+	rm $$(@D)/run/run.vcd
 	mv $$(@D)/summary.new $$@
 
-$(POWER_OUT)/whole/$(1)/report.json $(POWER_OUT)/window/$(1)/report.json &: \
-    $(POWER_OUT)/activity/$(1)/summary.txt scripts/power_instances.tcl
+$(POWER_OUT)/runs/$(1)/key: $(POWER_OUT)/activity/$(1)/summary.txt scripts/power_instances.tcl tools/tools.mk FORCE
+	$$(call power_key,$$(filter-out FORCE,$$^) $(call power_run_files,$(1)),)
+
+$(POWER_OUT)/whole/$(1)/report.json $(POWER_OUT)/window/$(1)/report.json &: $(POWER_OUT)/runs/$(1)/key
 	mkdir -p $(POWER_OUT)/whole/$(1)/power $(POWER_OUT)/window/$(1)/power
 	$$(call power_run,$(1),whole)
 	$$(call power_run,$(1),window)
@@ -89,8 +115,13 @@ $(POWER_OUT)/whole/$(1)/report.json $(POWER_OUT)/window/$(1)/report.json &: \
 endef
 $(foreach level,$(POWER_LEVELS),$(eval $(call power_level,$(level))))
 
-$(POWER_OUT)/power_window.txt: $(foreach level,$(POWER_LEVELS),$(POWER_OUT)/window/$(level)/report.json) \
-    scripts/power_table.py scripts/power_summary.py
+$(POWER_OUT)/key: $(foreach level,$(POWER_LEVELS),$(POWER_OUT)/window/$(level)/report.json \
+    $(POWER_OUT)/whole/$(level)/report.json) scripts/power_table.py scripts/power_summary.py FORCE
+	$(call power_key,$(filter-out FORCE,$^) \
+	    $(foreach level,$(POWER_LEVELS),$(POWER_SIGNOFF)/$(level)/report.json $(POWER_SIGNOFF)/$(level)/power/instances.tsv \
+	        $(POWER_SIGNOFF)/$(level)/power/clocks.log),)
+
+$(POWER_OUT)/power_window.txt: $(POWER_OUT)/key
 	{ for level in $(POWER_LEVELS); do \
 	    cat $(POWER_OUT)/activity/$$level/summary.txt; echo; \
 	    python3 scripts/power_summary.py --level $$level --signoff $(POWER_SIGNOFF)/$$level/power/instances.tsv \
@@ -106,3 +137,49 @@ $(POWER_OUT)/power_window.txt: $(foreach level,$(POWER_LEVELS),$(POWER_OUT)/wind
 
 power-window: $(POWER_OUT)/power_window.txt
 	cat $<
+
+# the power window's steps rerun on content, not on dates: a copy of its outputs and of
+# the layout files that it reads, dates kept, must rerun nothing; with every input touched
+# it must still rerun nothing; with two lines of the sign-off's instance report of the
+# partition swapped, the same figures in other bytes, it must rerun the comparison and
+# nothing before it
+POWER_RERUN := $(BUILD)/tests/power_rerun
+POWER_RERUN_FILES = $(patsubst $(BUILD)/%,%,$(filter $(BUILD)/%,$(sort $(foreach level,$(POWER_LEVELS), \
+    $(power_netlists_$(level)) $(call power_run_files,$(level)) \
+    $(BUILD)/signoff/$(level)/report.json $(BUILD)/signoff/$(level)/power/instances.tsv \
+    $(BUILD)/signoff/$(level)/power/clocks.log))))
+# $(call power_rerun_make,LOG)
+power_rerun_make = $(MAKE) --no-print-directory POWER_OUT=$(POWER_RERUN)/power POWER_LAYOUTS=$(POWER_RERUN)/layouts \
+    $(POWER_RERUN)/power/power_window.txt > $(POWER_RERUN)/$(1) 2>&1 || { tail -20 $(POWER_RERUN)/$(1); exit 1; }
+# the outputs' dates, one line each
+power_rerun_dates = for file in $(foreach level,$(POWER_LEVELS),activity/$(level)/summary.txt whole/$(level)/report.json \
+    window/$(level)/report.json) power_window.txt; do echo "$$file $$(stat -c %Y $(POWER_RERUN)/power/$$file)"; done
+
+.PHONY: test-power-rerun
+test-power-rerun: $(POWER_OUT)/power_window.txt
+	rm -rf $(POWER_RERUN) && mkdir -p $(POWER_RERUN)/layouts
+	cd $(BUILD) && cp -a --parents $(POWER_RERUN_FILES) $(abspath $(POWER_RERUN))/layouts/
+	cp -a $(POWER_OUT) $(POWER_RERUN)/power
+	$(power_rerun_dates) > $(POWER_RERUN)/dates_copied.txt
+	$(call power_rerun_make,copied.log)
+	$(power_rerun_dates) > $(POWER_RERUN)/dates_after_copy.txt
+	cmp $(POWER_RERUN)/dates_copied.txt $(POWER_RERUN)/dates_after_copy.txt \
+	    || { echo "test-power-rerun: the copy reran a step"; exit 1; }
+	sleep 1; find $(POWER_RERUN)/layouts -type f -exec touch {} +; \
+	touch scripts/power_bench.py scripts/power_activity.py scripts/power_instances.tcl scripts/power_table.py \
+	    scripts/power_summary.py
+	$(call power_rerun_make,touched.log)
+	$(power_rerun_dates) > $(POWER_RERUN)/dates_after_touch.txt
+	cmp $(POWER_RERUN)/dates_copied.txt $(POWER_RERUN)/dates_after_touch.txt \
+	    || { echo "test-power-rerun: touching the inputs reran a step"; exit 1; }
+	sleep 1; awk 'NR == 2 { held = $$0; next } { print } NR == 3 { print held }' \
+	    $(POWER_RERUN)/layouts/signoff/epe_channel/power/instances.tsv > $(POWER_RERUN)/instances.tsv; \
+	mv $(POWER_RERUN)/instances.tsv $(POWER_RERUN)/layouts/signoff/epe_channel/power/instances.tsv
+	$(call power_rerun_make,changed.log)
+	$(power_rerun_dates) > $(POWER_RERUN)/dates_after_change.txt
+	diff $(POWER_RERUN)/dates_copied.txt $(POWER_RERUN)/dates_after_change.txt | grep '^[<>]' \
+	    > $(POWER_RERUN)/changed.txt || true
+	cat $(POWER_RERUN)/changed.txt
+	test "$$(grep -c '^>' $(POWER_RERUN)/changed.txt)" -eq 1 && grep -q '^> power_window.txt ' $(POWER_RERUN)/changed.txt \
+	    || { echo "test-power-rerun: the changed report did not rerun the comparison alone"; exit 1; }
+	@echo "test-power-rerun: a copy and touched inputs rerun nothing; a changed report reruns the comparison alone"

@@ -14,7 +14,7 @@ GRADE_STEPS := check-floorplan test-open-items test-utilization-placed \
     spare-check port-registers eol-report density-report fill-timing top-antenna-strict abstract-antenna \
     scan-shift-channel scan-shift-top xprop-netlist
 SIGNOFF_STEPS := $(GRADE_STEPS) abstract-antenna-bad test-port-registers test-trunk-check test-spare-check \
-    test-density-checks test-power-table xprop-rtl equiv test-equiv \
+    test-density-checks test-power-table test-power-rerun xprop-rtl equiv test-equiv \
     $(foreach grade,$(GRADES),$(addprefix $(grade):,$(GRADE_STEPS)))
 
 .PHONY: top-signoff
