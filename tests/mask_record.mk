@@ -1,5 +1,5 @@
-MASK_RECORD ?= runs/revision_c_masks.csv
-LAYOUT_RECORD ?= runs/revision_c_layouts.sha256
+MASK_RECORD ?= runs/revision_d_masks.csv
+LAYOUT_RECORD ?= runs/revision_d_layouts.sha256
 
 .PHONY: mask-record
 
