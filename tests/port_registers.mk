@@ -28,10 +28,11 @@ port-registers:
 
 # the check must fail on a bad input, and for the skew alone: a copy of the release
 # partition's slow parasitics in which every resistance of the leaf clock net at the
-# register that drives sh_err is 4000 times higher, which puts that register's clock
-# 1.8 ns from the port registers' mean in mode func (the leaf of release 1.2 is short,
-# and 400 times left it 0.087 ns from the mean). a SPEF copy keeps every driver
-# annotated, where extra clock buffers in a netlist copy would have no wires
+# register that drives sh_err is 4000 times higher, which puts the registers of that leaf
+# far from the port registers' mean in mode func (1.8 ns in revision B; 4.8 ns in
+# revision D, whose leaf also clocks the register of sh_run, the worst there). the worst
+# register must be one of the slowed leaf's, which the case lists. a SPEF copy keeps every
+# driver annotated, where extra clock buffers in a netlist copy would have no wires
 PORT_BAD_SIGNOFF ?= build/signoff/epe_channel
 PORT_BAD_OUT ?= build/tests/port_registers_bad
 PORT_BAD_REGISTER := u_merge.out_error_q$$_SDFF_PP0_
@@ -44,12 +45,14 @@ test-port-registers:
 	mkdir -p $(PORT_BAD_OUT)/layout $(PORT_BAD_OUT)/parasitics
 	ln -s $(abspath $(PORT_BAD_SIGNOFF)/layout/final.v) $(PORT_BAD_OUT)/layout/final.v
 	python3 tests/cases/port_registers_bad.py --spef $(PORT_BAD_SIGNOFF)/parasitics/slow_1p08V_125C.spef \
-	    --register '$(PORT_BAD_REGISTER)' --factor $(PORT_BAD_FACTOR) --out $(PORT_BAD_OUT)/parasitics/slow_1p08V_125C.spef
+	    --register '$(PORT_BAD_REGISTER)' --factor $(PORT_BAD_FACTOR) --out $(PORT_BAD_OUT)/parasitics/slow_1p08V_125C.spef \
+	    --sinks $(PORT_BAD_OUT)/slowed_leaf.txt
 	status=0; \
 	( $(call port_registers,epe_channel,$(PORT_BAD_OUT),constraints/epe_channel.func.sdc,constraints/epe_channel.shift.sdc,7.142,,$(PORT_BAD_OUT)/check,func,slow_1p08V_125C) ) \
 	    || status=$$?; \
 	test $$status -ne 0 || { echo "test-port-registers: the check passed the slowed clock leaf"; exit 1; }; \
-	grep -h '^port registers: FAIL func slow_1p08V_125C: [0-9]* port registers, ' $(PORT_BAD_OUT)/check/func_slow_1p08V_125C.log \
-	    | grep -F '; worst $(PORT_BAD_REGISTER) at ' \
-	    || { echo 'test-port-registers: the check failed, but not on the skew at $(PORT_BAD_REGISTER)'; exit 1; }; \
-	echo "test-port-registers: pass, the check fails on the slowed clock leaf"
+	worst=$$(sed -n 's/^port registers: FAIL func slow_1p08V_125C: [0-9]* port registers, .*; worst \([^ ]*\) at .*/\1/p' \
+	    $(PORT_BAD_OUT)/check/func_slow_1p08V_125C.log | head -n 1); \
+	test -n "$$worst" && grep -qxF "$$worst" $(PORT_BAD_OUT)/slowed_leaf.txt \
+	    || { echo "test-port-registers: the check failed, but not on a register of the leaf at $(PORT_BAD_REGISTER) ($$worst)"; exit 1; }; \
+	echo "test-port-registers: pass, the check fails on the slowed clock leaf, worst at $$worst"

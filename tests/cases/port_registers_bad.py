@@ -9,6 +9,7 @@ parser.add_argument("--out", required=True)
 parser.add_argument("--register", required=True, help="instance whose clock net is scaled")
 parser.add_argument("--pin", default="CLK", help="the register's clock pin")
 parser.add_argument("--factor", type=float, required=True)
+parser.add_argument("--sinks", help="file for the instances whose pins the scaled net reaches, one a line")
 args = parser.parse_args()
 
 lines = open(args.spef).read().splitlines(keepends=True)
@@ -32,6 +33,7 @@ output = []
 net = section = None
 nets = []
 scaled = 0
+sinks_of = {}
 for line in lines:
     words = line.split()
     if words and words[0] == "*D_NET":
@@ -42,6 +44,9 @@ for line in lines:
         section = words[0]
     elif net and section == "*CONN" and words[:2] == ["*I", sink]:
         nets.append(net)
+        sinks_of[net] = sinks
+    elif net and section == "*CONN" and len(words) >= 2 and words[0] == "*I":
+        sinks.append(words[1].rsplit(":", 1)[0])
     elif net and section == "*RES" and nets and nets[-1] == net and len(words) == 4:
         words[3] = "%.6g" % (float(words[3]) * args.factor)
         line = " ".join(words) + "\n"
@@ -50,4 +55,9 @@ for line in lines:
 if len(nets) != 1 or not scaled:
     raise SystemExit("%s: %s is on %d nets, %d resistances scaled" % (args.spef, sink, len(nets), scaled))
 open(args.out, "w").writelines(output)
+if args.sinks:
+    instances = {index: name for name, index in names.items()}
+    with open(args.sinks, "w") as stream:
+        for index in sinks_of[nets[0]] + [names[args.register]]:
+            stream.write(instances.get(index, index) + "\n")
 print("%s: net %s at %s, %d resistances times %g" % (args.out, nets[0], args.register, scaled, args.factor))
