@@ -374,6 +374,36 @@ in brackets.
      - 0
      - 126,502 (46.1%) at 140 MHz
      - r13_release_1_4
+   * - d01
+     - revision D's outline, 187 rows, revision C's unit spare places
+     - placement at both grades
+     - not timed
+     - not timed
+     - not timed
+     - not run
+     - not run
+     - 116,835 (47.98%) placed at 140 MHz
+     - r14_release_1_5
+   * - d02
+     - revision D, unit spare places from d01
+     - both levels of both grades, whole sign-off; record rows renewed
+     - +0.854 / +0.193
+     - 0
+     - +0.120 / +0.123
+     - 5 / 1
+     - 0
+     - 125,174 (49.09%) at 140 MHz
+     - r14_release_1_5
+   * - r14
+     - revision D, clean checkout of e607305
+     - both levels of both grades, SIGNOFF PASS and release runs PASS
+     - +0.854 / +0.193
+     - 0
+     - +0.120 / +0.123
+     - 5 / 1
+     - 0
+     - 125,174 (49.09%) at 140 MHz
+     - r14_release_1_5
 
 g01 to g03 are runs of the 160 MHz grade, timed at 6.250 ns; where two
 figures stand, the first is the partition's and the second the top's. e03
@@ -383,7 +413,8 @@ of the incremental route, and where two figures stand the first is the 140
 MHz ECO's and the second the 160 MHz ECO's.
 
 p00 to p03 are the builds of revision C's power steps, each at both grades,
-and r13 the clean run of revision C;
+and r13 the clean run of revision C; d01 and d02 are the working builds of
+revision D's outline and r14 its clean run;
 where two figures stand, the first is the 140 MHz partition's and the second
 the 160 MHz partition's, and the overflow is that of the partition's own
 global route, which detailed routing cleared.
@@ -491,3 +522,10 @@ Records of other kinds:
        record rows, both hand-offs, the recorded DEF hashes and mask digests,
        the power before and after, and the rebuild of release 1.3 in a fresh
        clone
+   * - r14_release_1_5
+     - release 1.5, revision D signed off: the outline derived and judged at
+       placement and global route (d01, d02), one ``make signoff`` of a
+       clean checkout (all four SIGNOFF PASS), the four release runs, the
+       record rows, both hand-offs, the recorded DEF hashes and mask
+       digests, utilization by stage and grade, power against release 1.4,
+       the 160 MHz paths, and the rebuild of release 1.4 in a fresh clone
