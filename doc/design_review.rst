@@ -544,4 +544,67 @@ budget) was reviewed against the requirements, the testbench lock, release
        ``scripts/open_items.txt``, and both floorplan checks report it as
        open and fail if it ever passes.
      - ``make check-floorplan`` in CI and ``make top-signoff-scripts``, run
-       p03 (44.5% and 44.9% at 140 MHz, 45.0% placed at 160 MHz).
+       p03 (44.5% and 44.9% at 140 MHz, 45.0% placed at 160 MHz). Closed by
+       revision D's outline (below): run r14, a clean ``make signoff``,
+       holds the partition at 47.97% (140 MHz) and 48.10% (160 MHz)
+       placed with spares, and the item has left the open list.
+
+Revision D
+----------
+
+Findings on the plan of revision D (revision C's RTL and testbench on a
+partition outline refit to the requirements' 48% utilization, and a die
+shrunk with it), read against the requirements, the specification's limits,
+the floorplan, pin, spare and check scripts of both levels and the records of
+runs r13, c02, t05 and t06.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 26 24
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - The test of the open list ran the floorplan check without its list and
+       required the utilization to fail. Once the outline is refit the check
+       passes, so the test stops and continuous integration fails on every
+       landing; kept in the list instead, the passing item fails both checks
+       as listed open.
+     - high
+     - The outline, the removal of the utilization item from
+       ``scripts/open_items.txt`` and a new test land in one commit. The
+       test's failing cases need no live miss: a list naming the passing
+       item fails as listed open, an unknown name stops the check, and the
+       band moved by one point past the figure fails; with the list empty
+       the check passes.
+     - ``make test-open-items``, a step of ``make ci`` and, at both grades,
+       of ``make signoff`` (run r14).
+   * - D2
+     - Both floorplan checks held a tolerance of 3 points written into the
+       scripts, at scan stitching in continuous integration and at
+       placement at sign-off, so 45% to 51% passed and the refit would
+       never be held to 48%. A band of 0.5 at scan stitching, where the
+       spares and repairs are not yet placed, passes 187 rows by 0.05
+       points and fails 188, which the limit allows.
+     - high
+     - Target and tolerances are settings of the partition's configuration
+       (``flow/channel/config.tcl``) that both checks read: 48 +- 0.5 at
+       placement with spares, at both grades, where the requirements'
+       figure is read; 48 +- 3 at scan stitching, whose figure is printed.
+       The row count is derived from the recorded areas of both grades
+       (specification, Floorplan).
+     - Both checks at both grades in ``make signoff``
+       (``check-floorplan``, ``top-signoff-scripts``), each with a case
+       that must fail: ``make test-open-items`` and ``make
+       test-utilization-placed`` move the band by one point past the
+       figure (run r14).
+
+Also checked for revision D: the unit spare places of revision B would still
+fit in the shorter outline, so a forgotten update would move nothing; they
+are taken from revision D's own placement, and the spare check reports each
+unit cluster's distance from its unit's register mean. ``make mask-record``
+stops where a record exists, so revision D writes its own files beside
+revision C's.

@@ -2,7 +2,8 @@ Integration
 ===========
 
 ``epe_top`` is integrated into the chip as one hard block of 2,859.84 x
-1,562.40 um on IHP SG13G2. It holds four placements of the hardened partition
+1,464.12 um on IHP SG13G2 (revision D; 1,562.40 um high in revisions B and
+C). It holds four placements of the hardened partition
 ``epe_channel`` (``u_ch0`` to ``u_ch3``) in two columns beside a north-south
 spine, which carries the top's port registers, decoders, run control and the
 768-bit sample bus. The block runs on one clock, ``clk``, at 7.142 ns
@@ -268,8 +269,9 @@ do. The script ages that value, and stops with an error if it is not set.
 Partition
 ---------
 
-``epe_channel`` is a block of 1,059.84 x 756.00 um. The top places it four
-times, fixed.
+``epe_channel`` is a block of 1,059.84 x 706.86 um in revision D (187 rows;
+756.00 um and 200 rows in revisions B and C). The top places it four times,
+fixed.
 
 .. list-table::
    :header-rows: 1
@@ -282,11 +284,11 @@ times, fixed.
    * - ``u_ch0``
      - north-west
      - R0
-     - 20.16, 791.28
+     - 20.16, 742.14
    * - ``u_ch1``
      - north-east
      - MY
-     - 1,779.84, 791.28
+     - 1,779.84, 742.14
    * - ``u_ch2``
      - south-west
      - R0
@@ -307,9 +309,11 @@ Every signal pin lies on the spine edge, which is the east edge in the
 partition's own frame. The inputs fill the northern half from the north end
 in the order below, each bus from bit 0, and the outputs fill the southern
 half from the middle down. ``clk`` lies in the middle of the edge, at
-y = 378.0 um. In the abstract the centres of the input pins lie between
-y = 380.5 and 615.3 um and those of the outputs between y = 140.7 and
-376.3 um. Each signal pin is a shape of 0.2 x 0.72 um at the edge. The
+y = 353.64 um. In revision D's abstract the centres of the input pins lie
+between y = 355.74 and 566.16 um (2.15 um apart on average) and those of the
+outputs between y = 140.70 and 351.96 um (1.59 um apart), 425.46 um of edge
+in all, clear of the SRAM rows by their halo and a margin of 10 um. Revision
+C's lay on 474.60 um, with ``clk`` at y = 378.0 um. Each signal pin is a shape of 0.2 x 0.72 um at the edge. The
 functions of the ports are given in the specification, section Partition
 ports.
 
@@ -518,10 +522,10 @@ orientations.
 
    * - item
      - plan (um)
-     - frozen partition (um)
+     - revision D (um)
    * - partition
      - 1,100 x 920
-     - 1,059.84 x 756.00
+     - 1,059.84 x 706.86
    * - spine
      - 700
      - 699.84
@@ -539,7 +543,7 @@ orientations.
      - 2,859.84
    * - die height, 2 partitions + channel + 2 margins
      - 1,890
-     - 1,562.40
+     - 1,464.12
 
 The spine width is set by its south edge. Its 1,308 output pins and the empty
 slot below ``clk`` take 1,309 slots of one track (0.48 um), on Metal2 and
@@ -559,9 +563,12 @@ input registers and the first bus stage with their port buffers, the control
 band below it the decoders and the run control with the gates between their
 registers, and the south band the second bus stage and the output registers.
 The north and south bands are as deep as their cells need at a density of
-0.5. The control band (y 1,216.6 to 1,382.2 um) is filled only to 0.3,
-because the 768 bus nets from the north band cross it, and it lies beside the
-north partitions' input pins. Cells that placement leaves inside a band join
+0.5. The control band (y 1,118.0 to 1,283.6 um in revision D, 1,216.6 to
+1,382.2 um in revision C) is filled only to 0.3, because the 768 bus nets
+from the north band cross it, and it lies beside the north partitions' input
+pins (y 1,097.9 to 1,308.3 um in the top's frame). The north band lies at
+y 1,283.6 to 1,459.1 um and the south band at y 7.6 to 289.9 um in revision
+D, each as deep as its cells need, the placement stage's log giving both. Cells that placement leaves inside a band join
 it before each legalization, so that no buffer is pushed to a band's edge.
 Global routing takes layer adjustments of 0.40 on Metal2, 0.30 on Metal3 and
 0.15 above, lower than the partition's because the spine's rows are filled to
@@ -696,10 +703,89 @@ Across the boundary, flat timing of both routed levels of the grade gives
 +1.036 ns of setup and +0.210 ns of hold on the paths that cross a
 partition's edge (run g02).
 
+Revision D
+----------
+
+Revision D is the current base of both grades (release 1.5): revision C's
+RTL and function on a partition outline refit to 48% utilization, and a die
+shrunk with it. Nothing was added to the logic. What the chip sees changes
+in size and pin places alone:
+
+- the partition's abstract is 1,059.84 x 706.86 um (187 rows), with its
+  signal pins on 425.46 um of the spine edge, ``clk`` at y = 353.64 um
+  (`Pins`_). Its keep-outs are those of revision C: obstructions over the
+  whole outline on Metal1 to TopMetal1, TopMetal2 free, and its supply
+  pins the TopMetal1 straps, which keep their pitch and run the new height;
+- the top places the partitions at y = 15.12 and 742.14 um (`Partition`_),
+  and its die is 2,859.84 x 1,464.12 um, 4,187,149 um2, with the spine
+  699.84 um wide and 98.28 um shorter than revision C's, the channel 20.16
+  um and the margins unchanged (`Top floorplan`_);
+- the top's abstract keeps its 863 input and 1,308 output pins on the north
+  and south edges at revision C's x places; the north edge moves down by
+  98.28 um with the die.
+
+Ports, pin order, port budgets, latency and the derate script are those of
+revision C, and the hand-off is the same set in both grades, spare lists
+included, checked by ``make handoff-check``. The partition's spare grid
+follows the shorter band, and its four unit clusters lie at the mean
+register places of revision D's own placement (specification, Spare
+cells). ``make mask-record`` writes revision D's per-layer GDS digests and
+final DEF hashes beside revision C's.
+
+Power of revision D
+~~~~~~~~~~~~~~~~~~~
+
+Power is the sign-off's ``power_mw`` figure on the workload run, in mW, and
+the block's is the top's own power with its four partitions'. Release 1.4 is
+run r13, revision D run r14. The run words alone (``make power-window``)
+draw 18.172 mW per partition and 116.872 mW for the block at 140 MHz, and
+20.924 and 135.869 mW at 160 MHz, against 18.367, 119.214, 20.935 and
+136.341 mW in release 1.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 18 18 20
+
+   * - level
+     - grade
+     - release 1.4 (mW)
+     - revision D (mW)
+     - goal (mW)
+   * - ``epe_channel``
+     - 140 MHz
+     - 11.430
+     - 11.285
+     - 13.0
+   * - ``epe_channel``
+     - 160 MHz
+     - 13.062
+     - 13.048
+     - 14.7
+   * - ``epe_top``, own cells
+     - 140 MHz
+     - 43.616
+     - 42.236
+     - 96.0 for the block
+   * - ``epe_top``, own cells
+     - 160 MHz
+     - 50.076
+     - 49.716
+     - 110.0 for the block
+   * - block
+     - 140 MHz
+     - 89.337
+     - 87.377
+     - 96.0
+   * - block
+     - 160 MHz
+     - 102.322
+     - 101.910
+     - 110.0
+
 Revision C
 ----------
 
-Revision C is a new base of both grades. It carries the short-pulse rule
+Revision C (release 1.4) was a new base of both grades. It carries the short-pulse rule
 (Interface, Shaping, Marker rule) in the RTL, where release 1.3 added it to
 revision B by a change of the partition's metal, and lowers the partition's
 power (specification, Channel data path and Clock, scan and power). The

@@ -11,8 +11,9 @@ partitions of one design, ``epe_channel``, under a top, ``epe_top``.
 
 What is seen at the ports, the packet format and the table formats are given
 in the interface specification (Interface). This document gives the
-implementation of base revision C in both grades: levels, pipeline,
-floorplan, clocking, scan and power.
+implementation of base revision D in both grades: levels, pipeline,
+floorplan, clocking, scan and power. Revision D is revision C's RTL on a
+partition outline refit to 48% utilization (Floorplan).
 
 Names
 -----
@@ -313,15 +314,84 @@ The die holds two columns of two partitions beside a north-south spine:
 on the east in MY, so every partition's pins face the spine. The channel
 between the two partitions of a column is 20 um wide and holds no cells.
 
-A partition is 1,059.84 x 756 um at 48% utilization. The width is one macro
-row with a 38.6 um gap between its two macros. The height was set from the
-first placed cell area (141,075 um2 of cells and 242,615 um2 of SRAM need
-799,354 um2 of core at 48%) and rounded up to 200 rows, and is now frozen.
-The plan's estimate of 14,000 cells and 240,000 um2 per partition was high:
-synthesis gives about 7,400 cells at ``TAPS`` = 8, the largest value allowed.
-Revision C synthesizes to 5,554 cells with 770 registers before scan, spares
-and repair, against 7,458 cells and 1,130 registers for release 1.3's
-function in the RTL (runs p03 and p00). The shape copies (784.5 x 118.8 um) lie
+A partition of revision D is 1,059.84 x 706.86 um, 187 rows of 3.78 um, at
+48% utilization. The width is one macro row with a 38.6 um gap between its
+two macros. Utilization is the floorplan checks': cells and SRAMs over the
+core, which is the partition's die, filler and decap cells aside. The plan's
+estimate of 14,000 cells and 240,000 um2 per partition was high: synthesis
+gives about 7,400 cells at ``TAPS`` = 8, the largest value allowed. Revision
+C synthesizes to 5,554 cells with 770 registers before scan, spares and
+repair, against 7,458 cells and 1,130 registers for release 1.3's function in
+the RTL (runs p03 and p00).
+
+Revisions B and C had 200 rows (756.00 um), set from revision B's first
+placed cell area and frozen; revision C's smaller logic filled 44.9% of that
+outline. Revision D keeps the width and takes the row count whose
+utilization at placement with spares lies nearest 48.0% at both grades. It is
+derived from the areas that run r13 recorded in revision C's layouts, not
+from rounded percentages: 113,587 um2 of cells and 242,615 um2 of SRAMs at
+scan stitching (356,202 um2), and 116,920 and 117,765 um2 of cells with the
+spares placed at 140 and 160 MHz (359,535 and 360,380 um2). One row is
+4,006.20 um2 of core (1,059.84 x 3.78 um), and moves the figure by about 0.26
+points.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - area of run r13 (um2)
+     - 186 rows
+     - 187 rows
+     - 188 rows
+   * - 356,202, scan stitching
+     - 47.80%
+     - 47.55%
+     - 47.29%
+   * - 359,535, placed, 140 MHz
+     - 48.25%
+     - 47.99%
+     - 47.74%
+   * - 360,380, placed, 160 MHz
+     - 48.36%
+     - 48.10%
+     - 47.85%
+
+187 rows lie nearest 48.0% at both grades, and both grades share the outline.
+The count was settled at placement of revision D, which reads (run r14):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - stage
+     - 140 MHz
+     - 160 MHz
+     - band
+   * - scan stitching
+     - 47.54% (113,531 um2 of cells)
+     - 47.58% (113,797 um2)
+     - 48 +- 3
+   * - placement with spares
+     - 47.97% (116,764 um2)
+     - 48.10% (117,755 um2)
+     - 48 +- 0.5
+   * - routed, final layout
+     - 49.09% (125,174 um2)
+     - 49.07% (125,010 um2)
+     - reported
+
+The clock tree, hold buffers and antenna diodes add about 1.1 points after
+placement, as in revision C (44.9% placed, 46.1% routed).
+
+The utilization target and its tolerances are settings of the partition's
+configuration (``flow/channel/config.tcl``), read by both floorplan checks:
+48 +- 0.5 at placement with spares, where the requirements' figure is read,
+at both grades; 48 +- 3 at scan stitching, which continuous integration
+checks before the spares, tie cells and repairs are placed, with its figure
+printed. The limits allow up to 188 rows (753,200 um2); 187 rows take
+749,159 um2.
+
+The shape copies (784.5 x 118.8 um) lie
 along the north and south edges at the far end from the
 spine, and the descriptor banks (236.8 x 118.8 um) beside them at the spine
 end, all with their pins facing the logic band between the two rows. Data
@@ -331,8 +401,11 @@ spine to the shape copies, and the merged word returns to the spine edge.
 The spine is 699.84 um wide, set by the 1,308 pins on its south edge. Its
 input registers lie at the north end, the second bus stage and the output
 registers at the south end, and the decoders and run control near the north
-partitions. The die is 2,859.84 x 1,562.40 um, derived from the frozen
-partition outline in the integration notes (Top floorplan).
+partitions. The die of revision D is 2,859.84 x 1,464.12 um (4,187,149 um2,
+against the limit of 4,208,800 um2), derived by the top's floorplan script
+from the partition outline, as the integration notes give (Top floorplan);
+revisions B and C had 1,562.40 um. The spine is 98.28 um shorter than
+revision C's.
 
 Clock, scan and power
 ---------------------
@@ -422,8 +495,10 @@ Spare cells
 -----------
 
 Both levels carry clusters of spare cells, so that a later fix can be made in
-the metal layers alone. Revision C keeps revision B's grid, places and mix,
-with every cluster complete, as the start of any later metal-only change.
+the metal layers alone. Revision D keeps revision B's grid and mix, with every
+cluster complete, as the start of any later metal-only change; the grid
+follows the shorter outline, and the four unit places are taken from revision
+D's own placement.
 Every cluster holds the same cells, all of them cells that the design already
 uses. Each logic cell has a ``sg13g2_tielo`` of its own that holds all of its
 inputs low on a net of its own, and one
@@ -476,25 +551,31 @@ cluster takes moves to the nearest free place within 60 um, and the stage's
      - places
      - reach
    * - partition
-     - a 4 x 4 grid over the band between the SRAM rows (1,059.84 x 491.4
+     - a 4 x 4 grid over the band between the SRAM rows (1,059.84 x 442.26
        um, the extent of the rows), and four clusters at the mean register
-       places of the release layout: two at the edge extractor (940, 567),
-       one at the timing unit (817, 533) and one at the merge (753, 323) um.
-       20 clusters
+       places of revision D's placement: two at the edge extractor
+       (962, 521), one at the timing unit (813, 488) and one at the merge
+       (787, 312) um. 20 clusters
      - every cell within 150 um of a cluster's centre. The farthest point
-       of a grid cell from its centre is 146.0 um (half the diagonal of
-       264.96 x 122.85 um)
+       of a grid cell from its centre is 143.5 um (half the diagonal of
+       264.96 x 110.57 um)
    * - top
-     - a 3 x 6 grid over the spine's rows (679.68 x 1,549.8 um), port bands
+     - a 3 x 6 grid over the spine's rows (679.68 x 1,451.5 um), port bands
        included. 18 clusters
      - every cell within 200 um. Half the diagonal of a grid cell (226.56 x
-       258.3 um) is 171.8 um
+       241.9 um) is 165.7 um
 
 The four extra clusters serve a fix near the edge extractor of about 4
-flops and 20 to 40 gates. Four clusters lie within 130 um of the mean place
-of its registers in revision B's layout (the two at it, the grid cluster at
-(927, 562) and the one at the timing unit), with 8 flops and 44 logic cells
-in all.
+flops and 20 to 40 gates. Their places are the mean places of each unit's
+registers in revision D's first placement with spares (run d01), the mean of
+both grades, since both grades share the configuration: the edge extractor's
+57 registers at (958.2, 523.0) and (965.8, 518.2) um at 140 and 160 MHz, the
+timing unit's 26 at (827.8, 483.0) and (799.0, 493.0), the merge's 420 at
+(797.3, 309.0) and (776.3, 314.9). Revisions B and C had (940, 567),
+(817, 533) and (753, 323), from revision B's layout. The spare check reports
+each unit cluster's distance from the mean of its unit's registers in the
+layout it reads, and fails one farther than the 60 um within which a
+cluster may move from its place; run r14's figures are in the run record.
 
 The spare flops are scan flops, since the scan swap runs before the
 power-grid stage, but they stay out of the scan chains. Their clock is tied
@@ -507,11 +588,11 @@ the tree builder otherwise keeps its buffers out of the port bands (run
 e01).
 
 The spare check holds the reach of 150 um in the partition and 200 um at the
-top on revision C's layouts. A metal-only change consumes spares, so after
+top on revision D's layouts. A metal-only change consumes spares, so after
 one the reach is a property of the base that it changed. ``make
-mask-record`` writes revision C's per-layer GDS digests and final DEF hashes
-of both levels and grades into ``runs/``, against which such a change is
-compared.
+mask-record`` writes revision D's per-layer GDS digests and final DEF hashes
+of both levels and grades into ``runs/``, beside revision C's, against which
+such a change is compared.
 
 Fill
 ----
@@ -601,20 +682,23 @@ the merged die with the partition's final layout.
    * - partition
      - the SRAM halos and the gap between the two SRAMs of a row
      - 26,525 um2
-     - 35.27% of the partition
-     - 35.2%
+     - 35.72% of the partition
+     - 35.7%
    * - top
      - the die margins, the channels between the partitions and the spine's
        halo
-     - 148,057 um2
-     - 36.03% of the merged die
+     - 146,256 um2
+     - 36.49% of the merged die
      - 35.5%
 
-The figures are those of revision C in run p03, where the partition's fill
-takes 26,525 of its 31,833 um2 of room. The partition's budget was set again
-for revision C at 35.2%. Revision C has fewer flops, and the filler cells in
-their place carry less Activ (about 23 um2 where a flop carries about 31
-um2), so its placed layout reads 35.27% against revision B's 35.85%.
+The figures are those of revision D at 140 MHz in run r14 (35.74% and
+36.50% at 160 MHz), where the partition's fill takes 26,525 of its 32,055 um2
+of room. The partition's budget was set again for revision C at 35.2%, since
+revision C has fewer flops and the filler cells in their place carry less
+Activ (about 23 um2 where a flop carries about 31 um2), so its placed layout
+read 35.27% against revision B's 35.85%. Revision D's outline holds 13 fewer
+rows of filler cells beside the same SRAM halos and fill, so its placed
+layout reads 35.72%, and the budget was set again at 35.7%.
 
 Timing with fill
 ~~~~~~~~~~~~~~~~
@@ -727,6 +811,18 @@ which also reads the macro's own setup and hold at its inputs at every corner
 (run e02). The schedule of release 1.1 gave offsets of 0.135 to 0.431 ns on
 its own tree (run g02).
 
+Revision D's shorter outline gives the partition a new tree, and the stage
+made the schedule again for it (run r14): ``u_desc.u_bank0`` read -0.026 ns
+before it, target 0.226, offset 0.219 ns (one buffer on
+``clknet_leaf_3_clk``); ``u_desc.u_bank1`` -0.054, 0.254, 0.212 ns (two
+buffers on ``clknet_leaf_2_clk``); ``u_shape.u_copy0`` -0.078, 0.278, 0.301 ns
+and ``u_shape.u_copy1`` -0.034, 0.234, 0.262 ns (one buffer each on
+``clknet_leaf_2_clk``). On the routed layout the reads keep +0.192 to +0.266
+ns of setup at the slow corner and the read holds +1.608 to +1.670 ns at the
+fast corner, the macros' inputs +1.074 ns of setup and +0.123 ns of hold or
+more (``sram_clock_*.rpt``). The registers' mean clock arrival moves from
+1.164 to 1.166 ns.
+
 In mode ``shift`` every register of the partition is a port register, so the
 whole tree must lie within 2% of the period of its mean, 0.125 ns at the
 grade's period. After the schedule, the clock tree stage gives each leaf
@@ -758,4 +854,7 @@ sign-off at all four configurations (``epe_channel``, ``epe_top``,
 ``epe_channel-g160`` and ``epe_top-g160``) in run p03, whose record runs
 renewed the rows of ``runs/signoff.csv``. A later change to the RTL needs a
 reason from a sign-off report, a review finding or a failing test, named in
-its commit, and reruns the whole sign-off of both levels.
+its commit, and reruns the whole sign-off of both levels. Revision D changes
+no RTL: the freeze at e699f26 stands, and ``make equiv`` proves the
+partition's RTL equivalent to release 1.3's in every run of ``make
+signoff``.

@@ -346,6 +346,42 @@ which it gives at cycle 9 in about 10 s. Both are steps of ``make signoff``.
 The check fails on a change that only adds an unused SRAM read, and it takes
 clock gates as ideal enables, so glitches and timing lie outside it.
 
+Revision D
+----------
+
+Revision D keeps revision C's RTL (frozen at e699f26) and the locked
+testbench, and changes the partition's outline and the die alone. The
+function checks of ``make ci`` and the release runs (lock, design, bench on
+the RTL and on each level's netlists, coverage and mutants) therefore run as
+for revision C, and ``make equiv`` with its failing case stays a step of
+``make signoff``. What the refit adds are checks of the layout, each with a
+case that must fail:
+
+- the floorplan check at scan stitching and its open list (``make
+  check-floorplan``, ``make test-open-items``): with the list empty the
+  check passes and prints the utilization; a list naming that passing item
+  fails as listed open; a name that no check reports stops the check; the
+  band moved by one point past the figure fails. Both run in ``make ci`` at
+  140 MHz and in ``make signoff`` at both grades;
+- the utilization at placement with spares, 48 +- 0.5 (``make
+  top-signoff-scripts``), whose band moved by one point past the figure
+  fails (``make test-utilization-placed``), at both grades in ``make
+  signoff``;
+- each unit spare cluster's distance from its unit's register mean (``make
+  spare-check``), which fails with the first unit cluster moved 100 um west
+  (``make test-spare-check``, case ``unit``).
+
+On revision D (run r14, a clean ``make signoff``, and ``make ci`` of its
+commit) every level and grade caught 30 of 30 drawn mutants and 18 of 20
+control mutants with 100% of lines and branches covered, as on revision C,
+the equivalence run gave a full proof in 80 s and its failing case a
+counterexample, and the checks above passed on revision D's layouts and
+failed on their bad inputs at both grades. The port-register check's failing
+case (a slowed clock leaf) had required the ``sh_err`` register to be the
+worst; in revision D's layout that leaf also clocks the ``sh_run`` register,
+which came out worst, so the case now requires the worst register to be one
+of the slowed leaf's, which it lists.
+
 Closing packets
 ---------------
 

@@ -11,49 +11,52 @@ configuration packets, aligns channel starts and carries the sequencer's
 768-bit sample bus across the spine. A second grade of the same design runs
 at 160 MHz in the 2.56 GS/s generator.
 
-This is base revision C of both grades (release 1.4). It has the function of
-release 1.3, with the short-pulse rule in the RTL, and draws less power on
-the same workload: the merge keeps each edge in compact form, and the shape
-copies' output registers and the table-write registers load only when they
-are used. Ports, pins, outlines, floorplan, layers, constraints and the spare
-grid are those of revision B.
+This is base revision D of both grades (release 1.5). It has revision C's
+RTL and function (frozen at e699f26, equivalent to release 1.3's at the
+partition's ports) on a partition outline refit to the requirements' 48%
+utilization: the partition keeps its width and takes 187 rows, 1,059.84 x
+706.86 um, and the die shrinks with it to 2,859.84 x 1,464.12 um. Nothing was
+added to the logic. Ports, pin order, constraints, layers and the spare grid
+and mix are those of revision C; the pins, the spare places, the power grid,
+the clock trees and the fill follow the new outline.
 
-![routed top, run r13](runs/r13_top_release.png)
+![routed top, run r14](runs/r14_top_release.png)
 
-The routed top of revision C at 140 MHz (run r13): the four partitions as
+The routed top of revision D at 140 MHz (run r14): the four partitions as
 abstracts (`u_ch0` and `u_ch2` in R0 on the west, `u_ch1` and `u_ch3` in MY on
 the east) and the spine with its port-register bands, filled. The routed
-partition is in `runs/r13_channel_release.png`.
+partition is in `runs/r14_channel_release.png`.
 
 ## Targets and results
 
 Timing is the sign-off's, on extracted parasitics, with 5% OCV, the aging
 derate (late cells 1.1025) and the uncertainty, setup at slow_1p08V_125C and
 hold at fast_1p32V_m40C. Power is the sign-off's on the locked testbench's
-workload run. All figures are from run r13, one `make signoff` of a clean
-checkout.
+workload run. All figures are from run r14, one `make signoff` of a clean
+checkout of commit e607305.
 
 | target | specification | 140 MHz | 160 MHz grade |
 | --- | --- | --- | --- |
+| partition utilization | 48%, held at 48 +- 0.5 placed with spares (own check; 48 +- 3 at scan stitching) | 47.97% placed with spares; 47.54% at scan stitching, 49.09% routed | 48.10% placed; 47.58% at scan stitching, 49.07% routed |
+| outline | at most 753,200 um2 a partition, 4,208,800 um2 the die | 1,059.84 x 706.86 um (749,159 um2); die 2,859.84 x 1,464.12 um (4,187,149 um2) | the same |
 | period, mode func | 7.142 ns; 6.250 ns for the grade (its own goal) | 7.142 ns | 6.250 ns |
-| setup, end of life | met at the slow corner | +0.794 ns partition, +2.340 ns top; flat +0.793 ns | +0.182 ns partition, +1.351 ns top; flat +0.183 ns |
-| hold, end of life | 50 ps uncertainty, fast corner | +0.114 ns partition, +0.125 ns top; flat +0.125 ns | +0.109 ns partition, +0.128 ns top; flat +0.109 ns |
-| scan shift mode, `scan_en` timed | 40 ns | flat setup +14.396 ns, hold +0.232 ns from `scan_en` | flat setup +15.048 ns, hold +0.172 ns from `scan_en` |
-| power, workload | at most 13.0 and 96.0 mW; 14.7 and 110.0 mW for the grade (own goals) | 11.43 mW partition, 89.34 mW block | 13.06 mW partition, 102.32 mW block |
-| clock transition | at most 0.4 ns | 0.161 ns partition, 0.269 ns top | 0.152 ns partition, 0.281 ns top |
-| data transition | at most 0.8 ns | met at every pin; `scan_en` tree 0.577 ns | met at every pin; `scan_en` tree 0.518 ns |
-| clock trunks | Metal4 and Metal5, double width and spacing, from every net and from fill | 66 partition and 75 top trunk nets, 0 faults | 75 and 77, 0 faults |
-| port registers | within 2% of the period of their mean, every mode and corner (own check) | 0.060 ns partition, 0.062 ns top, of 0.143 ns | 0.066 ns partition, 0.058 ns top, of 0.125 ns |
+| setup, end of life | met at the slow corner | +0.854 ns partition, +2.292 ns top; flat +0.853 ns | +0.193 ns partition, +1.419 ns top; flat +0.192 ns |
+| hold, end of life | 50 ps uncertainty, fast corner | +0.120 ns partition, +0.141 ns top; flat +0.124 ns | +0.123 ns partition, +0.144 ns top; flat +0.123 ns |
+| scan shift mode, `scan_en` timed | 40 ns | flat setup +14.146 ns, hold +0.125 ns from `scan_en` | flat setup +15.492 ns, hold +0.196 ns from `scan_en` |
+| power, workload | at most 13.0 and 96.0 mW; 14.7 and 110.0 mW for the grade (own goals); within 2% of release 1.4 or lower | 11.29 mW partition, 87.38 mW block | 13.05 mW partition, 101.91 mW block |
+| clock transition | at most 0.4 ns | 0.170 ns partition, 0.257 ns top | 0.146 ns partition, 0.260 ns top |
+| data transition | at most 0.8 ns | met at every pin; `scan_en` tree 0.491 ns | met at every pin; `scan_en` tree 0.496 ns |
+| clock trunks | Metal4 and Metal5, double width and spacing, from every net and from fill | 65 partition and 71 top trunk nets, 0 faults | 72 and 70, 0 faults |
+| port registers | within 2% of the period of their mean, every mode and corner (own check) | 0.067 ns partition, 0.064 ns top, of 0.143 ns | 0.058 ns partition, 0.027 ns top, of 0.125 ns |
 | throughput, latency | 16 samples per clock; at most 12 cycles, equal on all channels; bus exactly 2 | 16; 10 on all channels; bus 2 | the same |
 | short-pulse rule | pulses under 8 samples flag `sh_err` (Interface, Marker rule) | `+test=short` passes on the RTL and on both levels' netlists | the same |
-| equivalence with release 1.3 | partition outputs bit-exact from reset, mode func | full proof in 98 s; a copy with two tap lanes swapped fails at cycle 9 | the same RTL |
-| spare cells | a complete cluster within 150 um of every cell in the partition, 200 um at the top | 20 clusters in the partition, worst 145.6 um; 18 at the top, worst 171.3 um | worst 145.4 um and 171.3 um |
-| partition utilization | 48% +- 3 at placement (own check) | 44.9% placed with spares, open (Status); 46.1% routed | 45.0% placed, open; 45.9% routed |
-| static IR drop | 1.5% partition, 0.5% top, 2% in all | 0.045%, 0.176%, 0.221% | 0.054%, 0.200%, 0.254% |
-| DRC, LVS, antennas | clean | clean at both levels, the kit's extra DRC rules included; strict antenna reading of the merged GDS worst 199.9 | clean, extra DRC rules included; strict antenna reading worst 200.0 |
-| density, merged die | the kit's rules | pass: Activ 36.1%, GatPoly 25.8%, Metal1 to Metal5 45.9 to 51.2%, TopMetal1 39.2%, TopMetal2 58.2% | pass: Activ 36.1%, GatPoly 25.8%, Metal1 to Metal5 45.5 to 51.9%, TopMetal1 39.5%, TopMetal2 58.2% |
-| Activ budget, placed layout | 35.2% partition (made again for revision C), 35.5% merged die | 35.27% and 36.03% | 35.27% and 36.01% |
-| timing with fill | own run, fill as grounded wires | worst setup +0.774 ns, hold +0.097 ns | worst setup +0.168 ns, hold +0.015 ns |
+| equivalence with release 1.3 | partition outputs bit-exact from reset, mode func | full proof in 80 s; a copy with two tap lanes swapped fails at cycle 9 | the same RTL |
+| spare cells | a complete cluster within 150 um of every cell in the partition, 200 um at the top | 20 clusters in the partition, worst 143.9 um, unit clusters 0.9 to 17.5 um from their units' register means at both grades; 18 at the top, worst 165.7 um | worst 143.7 um and 165.7 um |
+| static IR drop | 1.5% partition, 0.5% top, 2% in all | 0.037%, 0.171%, 0.208% | 0.049%, 0.172%, 0.221% |
+| DRC, LVS, antennas | clean | clean at both levels, the kit's extra DRC rules included; strict antenna reading of the merged GDS worst 199.9 | clean, extra DRC rules included; strict antenna reading worst 199.9 |
+| density, merged die | the kit's rules | pass: Activ 36.5%, GatPoly 25.2%, Metal1 to Metal5 44.7 to 51.1%, TopMetal1 39.5%, TopMetal2 58.3% | pass: Activ 36.6%, GatPoly 25.3%, Metal1 to Metal5 44.8 to 51.2%, TopMetal1 39.4%, TopMetal2 58.3% |
+| Activ budget, placed layout | 35.7% partition (made again for revision D), 35.5% merged die | 35.72% and 36.49% | 35.74% and 36.50% |
+| timing with fill | own run, fill as grounded wires | worst setup +0.811 ns, hold +0.055 ns | worst setup +0.191 ns, hold +0.122 ns |
 | cells | | 5,550 per partition at synthesis, 4,380 at the top | 5,663 and 4,385 |
 | coverage, mutants | 90%; 26 of 30 and 14 of 20, on the locked testbench | 100% lines and branches; 30 of 30 and 18 of 20 at both levels | the same |
 | scan chains | 4 per partition, 4 in the top, at most 1,000 flops; spares off the chains | 20 chains of 191 to 626 flops, all 5,581 flops shifted | the same |
@@ -64,28 +67,29 @@ checkout.
 
 mW on the workload run and on its run words alone (the 2,402 cycles in which
 `sh_run` is high), from `make power-window` on each build. Release 1.3's
-function in the RTL before any power change is run p00; revision C is run
-r13. `runs/p01_power_steps.rst` gives each step and the cell classes.
+function in the RTL before any power change is run p00, release 1.4
+(revision C) run r13 and revision D run r14. `runs/p01_power_steps.rst`
+gives revision C's power steps and the cell classes.
 
-| level | grade | release 1.3, whole run | revision C, whole run | release 1.3, run words | revision C, run words |
-| --- | --- | --- | --- | --- | --- |
-| partition | 140 MHz | 15.003 | 11.430 | 23.097 | 18.367 |
-| top, own cells | 140 MHz | 42.944 | 43.616 | 44.965 | 45.747 |
-| block | 140 MHz | 102.956 | 89.337 | 137.353 | 119.214 |
-| partition | 160 MHz | 17.237 | 13.062 | 26.549 | 20.935 |
-| top, own cells | 160 MHz | 50.345 | 50.076 | 52.824 | 52.603 |
-| block | 160 MHz | 119.294 | 102.322 | 159.019 | 136.341 |
+| level | grade | release 1.3, whole run | release 1.4, whole run | revision D, whole run | release 1.3, run words | release 1.4, run words | revision D, run words |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| partition | 140 MHz | 15.003 | 11.430 | 11.285 | 23.097 | 18.367 | 18.172 |
+| top, own cells | 140 MHz | 42.944 | 43.616 | 42.236 | 44.965 | 45.747 | 44.183 |
+| block | 140 MHz | 102.956 | 89.337 | 87.377 | 137.353 | 119.214 | 116.872 |
+| partition | 160 MHz | 17.237 | 13.062 | 13.048 | 26.549 | 20.935 | 20.924 |
+| top, own cells | 160 MHz | 50.345 | 50.076 | 49.716 | 52.824 | 52.603 | 52.171 |
+| block | 160 MHz | 119.294 | 102.322 | 101.910 | 159.019 | 136.341 | 135.869 |
 
-Of the partition's 0.92 mW that the table-write gate saves at 140 MHz, 0.33
-mW in the SRAMs' data inputs falls while tables load and none of it in run
-words.
+Revision D draws less than release 1.4 at every level, grade and span: the
+shorter spine takes 1.38 mW (3.2%) off the top's own cells at 140 MHz, and
+the partition's shorter wires 0.15 mW.
 
 ## Earlier releases
 
-The specification's lock holds revision C's testbench, so an earlier release
-is rebuilt in a fresh clone of its own commit, in a new folder apart from
-the working checkout, where its own testbench is not compared with revision
-C's:
+The specification's lock holds revision C's testbench and revision D's
+outline, so an earlier release is rebuilt in a fresh clone of its own commit,
+in a new folder apart from the working checkout, where nothing is compared
+with the lock:
 
     git clone REPOSITORY release && cd release && git checkout COMMIT && make signoff
 
@@ -95,9 +99,11 @@ C's:
 | 1.1 | release 1.0 and the 160 MHz grade | 9d00721 | `make signoff` (runs r04, r06, r07) |
 | 1.2 | base revision B of both grades: spare cells and fill | 3424c3e | `make signoff`, configurations `epe_channel`, `epe_top`, `epe_channel-g160`, `epe_top-g160` (runs r09, r12) |
 | 1.3 | the short-pulse rule as a metal-only ECO of revision B | 3424c3e | the same `make signoff`, configurations `*-eco` (run r12) |
+| 1.4 | base revision C of both grades: the short-pulse rule in the RTL, lower power | 538b9d6 | `make signoff`, configurations `epe_channel`, `epe_top`, `epe_channel-g160`, `epe_top-g160` (run r13) |
 
-`make ci` in a fresh clone of 3424c3e made this way passed its 14 steps in
-12 min 34 s (run record r13).
+`make ci` in a fresh clone made this way passed its 14 steps in 12 min 34 s
+at 3424c3e (run record r13) and its 11 steps in 4 min 6 s at 538b9d6 (run
+record r14).
 
 ## How to build and test
 
@@ -105,12 +111,16 @@ The test command is `make ci` (what `.ci/run` calls). It runs the sign-off
 command's lock, design, bench, coverage and mutant checks on both levels of
 both grades, the partition flow through scan stitching with the equivalence
 proof of its last netlist, the early sign-off of both levels, the floorplan
-check and the test of its open list, and the directed packet testbench with
-its test on a broken decoder, in about five minutes.
+check at scan stitching and the test of its open list (a listed passing
+item, an unknown name and a moved band must fail), and the directed packet
+testbench with its test on a broken decoder, in about five minutes.
 
 `make signoff` rebuilds both levels of the 140 MHz grade and then of the 160
 MHz grade from a clean checkout to GDS, runs the whole sign-off of each level
-and then the own checks: the Activ budget of each placed level, clock
+and then the own checks: the floorplan check at scan stitching with the test
+of its open list, the utilization at placement with spares (48 +- 0.5, the
+band read from the partition's configuration) with its test on a band moved
+past the figure, the Activ budget of each placed level, clock
 transition, SRAM clock and trunk reports of both levels, flat timing, channel
 widths, utilization, the IR split, the power tables by cell class for the
 whole run and the run words, the spare cells of both levels, the
@@ -119,9 +129,11 @@ levels' GDS, the timing of both levels and of the flat die with the fill's
 capacitance, the strict antenna reading of the merged GDS, the antenna areas
 of the partition's abstract, the scan shift through every chain, the
 four-state reset runs, the equivalence run against release 1.3, and the tests
-that the port-register, trunk, spare, density, Activ budget, antenna-area,
-power-table and equivalence checks fail on a bad input. It prints a count of
-passed and failed steps. `make signoff SIGNOFF_ARGS=--record` also renews the
+that the port-register, trunk, spare (a unit cluster moved away from its
+unit among them), density, Activ budget, antenna-area, power-table and
+equivalence checks fail on a bad input, and that the power window's steps
+rerun on their inputs' content and not on file dates (`make
+test-power-rerun`). It prints a count of passed and failed steps. `make signoff SIGNOFF_ARGS=--record` also renews the
 configurations' rows of `runs/signoff.csv`. A make call builds the 140 MHz
 grade by default and the 160 MHz grade with `GRADE=g160`. `build/` holds
 every result and can be a link to a cache folder.
@@ -133,7 +145,9 @@ reads each level's ports through its own timing view and its hand-off SPEF
 against the layout and compares the spare lists with the layouts, for both
 grades. `doc/integration.rst` describes the sets. `make mask-record
 MASK_SOURCE=...` writes the final DEF hashes and per-layer GDS digests of
-both levels and grades into `runs/`, the start of a later metal-only change.
+both levels and grades into `runs/` (revision D's files beside revision
+C's), the start of a later metal-only change, and stops where the files
+exist.
 
 The sign-off is the machine's `signoff` command, configured in `signoff/`;
 only SIGNOFF PASS counts as signed off. A top's sign-off finds its
@@ -160,51 +174,44 @@ step each runs are listed in `tools/README.rst`.
 
 ## Status
 
-Release 1.4 is base revision C of both grades, and is signed off. Its RTL is
-frozen at commit e699f26: both grades were routed and passed `signoff run` at
-all four configurations in the working build (run p03, with the record rows
-renewed), and a later RTL change needs a reason from a report, a review or a
-failing test. One `make signoff` of a clean checkout of commit 1b57082 passed
-all 45 steps with SIGNOFF PASS at all four configurations, the power goals
-met, the equivalence run with release 1.3 proved, and every own check passing
-with the partition's utilization reported as the one open item (below). The
-four configurations passed `signoff run --release` on that build, each
-partition's run ended before its top's, the record rows renewed there came
-out byte-equal to the committed ones, and the hand-off sets of both grades and their checks
-passed (run r13). The commits after 1b57082 change documents and records,
-and the header line that `make mask-record` writes. The final DEFs have
-SHA-256 e9fddc92... (partition) and d7764637... (top) at 140 MHz and
-e2e8bb20... and 617d16e6... for the grade; `runs/revision_c_layouts.sha256`
-and `runs/revision_c_masks.csv` (from `make mask-record` on that build) hold
-them with each layer's digest.
+Release 1.5 is base revision D of both grades, and is signed off. One `make
+signoff` of a clean checkout of commit e607305 passed all 52 steps
+with SIGNOFF PASS at all four configurations, the power goals met and every
+level and grade below release 1.4's power, the equivalence run with release
+1.3 proved, and every own check passing with nothing left in the own checks'
+open list (`scripts/open_items.txt` names no item). The four configurations
+passed `signoff run --release` on that build, each partition's run ended
+before its top's, the record rows renewed there came out byte-equal to the
+committed ones, and the hand-off sets of both grades and their checks passed
+(run r14). The commits after e607305 change documents and records. The final
+DEFs have SHA-256 145f4c4e... (partition) and bfae63b1... (top) at 140
+MHz and 2875f5ad... and a3cc99ad... for the grade;
+`runs/revision_d_layouts.sha256` and `runs/revision_d_masks.csv` (from `make
+mask-record` on that build) hold them with each layer's digest, beside
+revision C's records.
 
-Closed: the specification and interface of revision C, with the short-pulse
-rule in the RTL, the model and the locked testbench; the power changes of the
-partition (compact windows with the expansion in P8, the copies' own gates,
-the table-write gate, the registers without reset listed in the
-specification), each judged by the power tables of run record p01; the
-sequential equivalence of the partition's RTL with release 1.3's, a full
-proof, and its failing case; mutants and coverage on the locked testbench
-alone with no survivor in new logic; both levels of both grades with spare
-clusters of revision B's grid and mix, fill, the Activ budget made again,
-scan chains and the grade's SRAM clock schedule, taken to GDS and signed off
-with the kit's extra DRC rules and, at the top, its density rules; the own
-checks of `make signoff`; the hand-off sets of both levels of both grades;
-review findings P1 to P5; the rebuild of release 1.3 from its own commit in a
-fresh clone. Releases 1.0 to 1.3 are rebuilt from their commits (Earlier
-releases above).
+Closed: revision D's outline, 187 rows derived from the recorded areas of
+both grades and held at 48 +- 0.5 placed with spares by both floorplan
+checks at both grades (design review P6, D1, D2); the die shrunk with it and
+signed off within the specification's limits; the partition's pins, spare
+grid and unit places (from revision D's own placement), power grid, SRAM
+clock schedule, scan chains, fill and Activ budget made again, and at the
+top the port-register and control bands, spare grid, clock tree and trunks
+and power grid over the shorter spine, all judged by the sign-off and the
+own checks; the power of every level and grade below release 1.4's, whole
+run and run words; the power window's make steps rerunning on content, with
+their test; the unit clusters' distance from their units' registers, with a
+failing case; revision C's RTL freeze kept and its equivalence with release
+1.3 proved again; the rebuild of release 1.4 from its own commit in a fresh
+clone. Releases 1.0 to 1.4 are rebuilt from their commits (Earlier releases
+above).
 
 Open and not run:
 
-- The partition fills 44.5% of revision B's outline at scan stitching (44.9%
-  placed with spares, 46.1% routed), below the floorplan band of 48% +- 3,
-  because the logic is 20% smaller and the outline stays revision B's (design
-  review, P6). It is listed in `scripts/open_items.txt`, and both floorplan
-  checks report it as OPEN.
 - The fill is extracted for timing as grounded wires, an upper bound, and
   that slack is not the sign-off's, whose extraction passes over fill.
 - GatPoly fill has almost no room once Activ is filled; GatPoly stands at
-  26% from the cells, above its minimum of 15%.
+  25% from the cells, above its minimum of 15%.
 - The sign-off's release runs leave out the kit's extra DRC rules above
   10,000 placed cells; they passed at both levels of both grades in
   `make signoff`.
@@ -212,7 +219,8 @@ Open and not run:
   both levels.
 - Static drop is fed at every TopMetal2 strap, not at real bumps or pads.
 - The partition's synthesized size, 5,550 cells, is well under the plan's
-  first estimate of 14,000; nothing was added to reach it.
+  first estimate of 14,000; nothing was added to reach it, and the outline
+  was refit to it instead.
 - The mutant runs leave two control survivors per level, in reset conditions
   of unchanged logic, listed with their reasons in `doc/verification.rst`.
 - The hand-off SDCs give each port budget against a reference register
@@ -222,8 +230,7 @@ Open and not run:
   revision that only adds an unused read fails it; clock gates are taken as
   ideal enables, and glitches and timing are out of its scope.
 - The power of the run words comes from a simulation without cell delays, as
-  the sign-off's does, so glitch power is left out. Its make rules rerun on
-  file dates, not on content.
+  the sign-off's does, so glitch power is left out.
 - The directed packet testbench reads the decoder's error inside the RTL
   (`dut.packet_err`), so it runs on RTL only, and it repeats about 100 lines
   of the locked testbench's cycle harness, which cannot be changed to share
