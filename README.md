@@ -80,9 +80,9 @@ gives revision C's power steps and the cell classes.
 | top, own cells | 160 MHz | 50.345 | 50.076 | 49.716 | 52.824 | 52.603 | 52.171 |
 | block | 160 MHz | 119.294 | 102.322 | 101.910 | 159.019 | 136.341 | 135.869 |
 
-Revision D draws less than release 1.4 at every level, grade and span: the
-shorter spine takes 1.38 mW (3.2%) off the top's own cells at 140 MHz, and
-the partition's shorter wires 0.15 mW.
+Revision D draws less than release 1.4 at every level, grade and span. At
+140 MHz the top's own cells, over a spine 98.28 um shorter, draw 1.38 mW
+(3.2%) less, and the partition, with 3.5% less wire, 0.15 mW less.
 
 ## Earlier releases
 
