@@ -283,8 +283,11 @@ was not run again.
 CI
 --
 
-``.ci/run`` on a fresh clone of e607305 with an empty home passed all 11
-steps in 4 min 46 s.
+``.ci/run`` on a fresh clone with an empty home passed all 11 steps in 4 min
+46 s at e607305, in 4 min 40 s at 2692963 (the commit in which the outline,
+the emptied open list and the new test of the list land together, design
+review D1), and in 4 min 47 s at 87afbea, whose later commits change
+records and documents.
 
 Failed or unchecked
 -------------------
