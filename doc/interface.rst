@@ -187,7 +187,9 @@ Shape entry ``a`` holds the step response for slew ``a[7:5]`` at phase
 ``8i+7`` to ``8i`` of the 64-bit entry. Tap ``i`` is the level, from 0 to 255,
 of a rising edge in the ``i``-th lane from the lane in which the edge is placed.
 Bits above ``8 x TAPS`` are not used for shaping, and their content is
-undefined. ``TAPS`` is 8 in this build.
+undefined. ``TAPS`` is 8 in this build. A pulse has one peak and no step or
+notch where every entry's taps never decrease and its last tap is 255; the
+engine loads any content and draws it as it stands.
 
 Packets
 ~~~~~~~
@@ -384,8 +386,9 @@ every run at once without a flush word. It clears the marker level, edge
 index, placement and carry of every channel, every open packet and every
 error bit. It does not change the tables or the sample bus registers.
 
-The outputs ``sh_data``, ``sh_run`` and ``sh_err`` are 0 after the first edge
-that follows the first low sample of ``rst_n``, and stay 0 until words sampled
+At the edge that takes the first low sample of ``rst_n``, the outputs
+``sh_data``, ``sh_run`` and ``sh_err`` still show what the latency and error
+rules give; they are 0 after the next edge, and stay 0 until words sampled
 after the reset reach them. The first word sampled with ``rst_n`` high is accepted like any
 later word: a ``START`` header in it makes the next word the first of a run. A
 table write whose last payload word was sampled before the first low sample

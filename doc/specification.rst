@@ -133,9 +133,11 @@ edges overlap any output lane.
 Merge rule. Each edge is merged into the running curve by the maximum for a
 rise and the minimum for a fall. Placement keeps every edge at least ``TAPS``
 samples after its predecessor, so the predecessor has reached its settled
-level before the next edge begins. The pulse therefore reaches full level,
-with one peak and no step, notch or runt, however the descriptors of a legal
-pulse are chosen.
+level before the next edge begins. The lanes after an edge's last tap take
+255 (0 for a fall), so a legal pulse always reaches full level and has no
+runt. Where every shape entry's taps never decrease and end at 255 (Interface,
+Shape entry), the pulse also has one peak and no step or notch, however the
+descriptors of a legal pulse are chosen.
 
 Placement range. An edge at lane ``l`` has ``t`` at most ``32 l + 255``. By
 induction over the edges of a legal marker (transitions at least eight lanes

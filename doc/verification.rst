@@ -83,9 +83,12 @@ ignored, and descriptors carry random reserved bits.
      - as ``sh_data``
      - no unknown bit, which a four-state simulation checks
 
-The edge after the first low sample of ``rst_n`` is not compared, because the
-interface leaves the outputs open there. Beside the model, the runs make
-these checks of their own:
+At the edge that takes the first low sample of ``rst_n`` the outputs are
+compared, and show what the latency and error rules give (Interface, Reset).
+The outputs after the next edge, the second of the reset, are not compared,
+though the interface makes them 0 there: the model counts a reset's zeros from
+the edge after it. The check for unknown bits covers that edge in every reset
+but the first. Beside the model, the runs make these checks of their own:
 
 - An idle channel holds 0 or 255 in every lane for at least ten words after a
   run ends (Interface, Runs).
