@@ -9,8 +9,9 @@ set dbu [$block getDbUnitsPerMicron]
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set pin_access_length [expr {$row_height / double($dbu)}]
 
-# every trunk net from the clk port to the last buffer before the leaves: its rule, and
-# its wire length by layer and width. a wire off the trunk layers, or narrower than
+# every trunk net from the clk port to the last buffer before the leaves, the nets into
+# the partitions' clk pins included (the partitions' own trees go on behind them): its
+# rule, and its wire length by layer and width. a wire off the trunk layers, or narrower than
 # twice the layer's width, may only be a piece of pin access no longer than a row is
 # high: a via landing or the taper that the router leaves at a cell's pin
 set channel [open $::env(REPORT) w]
@@ -18,6 +19,31 @@ puts $channel [format "%-28s %-12s %-10s %8s %10s" net rule layer "width um" "le
 set nets [trunk_nets clk]
 set mixed [mixed_trunk_nets clk]
 set failed {}
+
+# each partition's clock pin must hang on a trunk net
+set tree [clock_tree clk]
+set partition_pins {}
+foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+        if {"[[$inst getMaster] getName]/[[$iterm getMTerm] getName]" in $::clock_partition_pins} {
+            lappend partition_pins [$iterm getName]
+        }
+    }
+}
+if {![llength $partition_pins]} {
+    error "no partition clock pins found"
+}
+set on_trunk {}
+foreach name $nets {
+    foreach pin [lindex [dict get $tree $name] 2] {
+        dict set on_trunk $pin $name
+    }
+}
+foreach pin $partition_pins {
+    if {![dict exists $on_trunk $pin]} {
+        lappend failed "$pin is on no trunk net"
+    }
+}
 set wire_total 0.0
 set access_total 0.0
 foreach name $nets {
@@ -81,8 +107,8 @@ foreach rule $rules {
 }
 
 puts $channel ""
-set summary [format "trunk nets: %d, %.1f um on Metal4 and Metal5 at double width, %.1f um of pin access in pieces of at most %.2f um, %d faults" \
-    [llength $nets] $wire_total $access_total $pin_access_length [llength $failed]]
+set summary [format "trunk nets: %d, %d of them into %d partition clock pins, %.1f um on Metal4 and Metal5 at double width, %.1f um of pin access in pieces of at most %.2f um, %d faults" \
+    [llength $nets] [llength [lsort -unique [dict values $on_trunk]]] [dict size $on_trunk] $wire_total $access_total $pin_access_length [llength $failed]]
 puts $channel $summary
 foreach fault $failed {
     puts $channel "FAIL: $fault"

@@ -1,6 +1,14 @@
-# nets of the tree from a clock port through buffers, inverters and clock gates, as a
-# dict of net name and a pair: whether the net drives a cell of the tree, and the other
-# input pins it reaches (the clock pins of registers, SRAMs and partitions)
+# clock pins of hardened partitions, as MASTER/PIN. behind such a pin the clock passes the
+# partition's own root buffer, buffers and clock gates before it reaches any register or
+# SRAM, so in the whole hierarchy the net that reaches the pin lies inside the tree,
+# between the root and the last buffer before the leaves: the tree goes on through it
+set ::clock_partition_pins {epe_channel/clk}
+
+# nets of the tree from a clock port through buffers, inverters, clock gates and the
+# clock pins of hardened partitions, as a dict of net name and a triple: whether the net
+# drives the tree on (a cell of the tree or a partition's clock pin), the other input
+# pins it reaches (the clock pins of registers and SRAMs), and the partitions' clock
+# pins it reaches
 proc clock_tree {port} {
     set block [ord::get_db_block]
     set bterm [$block findBTerm $port]
@@ -14,11 +22,15 @@ proc clock_tree {port} {
         if {[dict exists $tree [$net getName]]} continue
         set drives_tree 0
         set pins {}
+        set partition_pins {}
         foreach iterm [$net getITerms] {
             if {[$iterm getIoType] ne "INPUT"} continue
             set inst [$iterm getInst]
             set master [[$inst getMaster] getName]
-            if {[regexp {^sg13g2_(buf|inv|s?lgcp)_\d+$} $master]} {
+            if {"$master/[[$iterm getMTerm] getName]" in $::clock_partition_pins} {
+                set drives_tree 1
+                lappend partition_pins [$iterm getName]
+            } elseif {[regexp {^sg13g2_(buf|inv|s?lgcp)_\d+$} $master]} {
                 set drives_tree 1
                 foreach output [$inst getITerms] {
                     if {[$output getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
@@ -29,13 +41,14 @@ proc clock_tree {port} {
                 lappend pins [$iterm getName]
             }
         }
-        dict set tree [$net getName] [list $drives_tree $pins]
+        dict set tree [$net getName] [list $drives_tree $pins $partition_pins]
     }
     return $tree
 }
 
-# kind of each net: trunk for a net that drives a buffer, inverter or clock gate,
-# whatever else it reaches, leaf for one that drives clock pins only
+# kind of each net: trunk for a net that drives a buffer, inverter, clock gate or a
+# partition's clock pin, whatever else it reaches, leaf for one that drives the clock
+# pins of registers and SRAMs only
 proc clock_nets {port} {
     set kinds {}
     dict for {net loads} [clock_tree $port] {

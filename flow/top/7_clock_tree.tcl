@@ -72,7 +72,8 @@ $root setLocation [expr {$pin_x - $root_box / 2}] [expr {$pin_y - 4 * [[$root ge
 puts "root buffer [$root getName] under the clk pin"
 
 # trunk nets, from the root to the last buffer before the leaves, get the rule of double
-# width and spacing
+# width and spacing. the nets into the partitions' clk pins are among them, since each
+# partition's own root buffer and tree lie behind its pin
 set trunk 0
 dict for {net kind} [clock_nets clk] {
     if {$kind eq "trunk"} {

@@ -18,9 +18,12 @@ if {$root_net eq "NULL"} {
     error "root buffer [$root_buffer getName] drives no net"
 }
 
-# first clock pin of the given masters, in name order, moved off its leaf net
+# first clock pin of the given masters, in name order, moved off its leaf net. MOVE_INST,
+# where given, narrows the cells to names that match it
+set inst_pattern [expr {[info exists ::env(MOVE_INST)] ? $::env(MOVE_INST) : "*"}]
 set names [lsort [lmap inst [$block getInsts] {
     if {![string match $::env(MOVE_MASTER) [[$inst getMaster] getName]]} continue
+    if {![string match $inst_pattern [$inst getName]]} continue
     $inst getName
 }]]
 if {![llength $names]} {
