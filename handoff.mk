@@ -168,10 +168,35 @@ spare_list_checks = \
     ( $(call spare_list_check,$(HANDOFF_DIR)/epe_top/epe_top.spares.txt,$(TOP)/final/epe_top.odb,epe_top,$(HANDOFF_CHECK_DIR)/epe_top/spares) ) \
         || status=1;
 
+# the register that each hand-off SDC counts its port budgets from, against the one that
+# the routed layout's slow-corner arrivals give (hand-off netlist and parasitics)
+# $(call reference_check,HAND-OFF,LEVELS,MODES,FOLDER)
+define reference_check
+status=0; \
+for level in $(2); do \
+    for mode in $(3); do \
+        folder=$(4)/$$level/reference; \
+        mkdir -p $$folder; \
+        rm -f $$folder/$$mode.rpt; \
+        ( LEVEL=$$level MODE=$$mode NETLIST=$(1)/$$level/$$level.v SDC=$(1)/$$level/$$level.$$mode.sdc \
+          SPEF=$(1)/$$level/$${level}_slow_1p08V_125C.spef \
+          LIBERTY="$$(test $$level = epe_top && echo $(1)/epe_channel/epe_channel_slow_1p08V_125C.lib)" \
+          REPORT=$$folder/$$mode.rpt THREADS=$(TOP_THREADS) \
+          $(call layout,scripts/check_reference_pin.tcl,$$folder/$$mode.log) ) || status=1; \
+        cat $$folder/$$mode.rpt || status=1; \
+    done; \
+done; \
+exit $$status
+endef
+
 HANDOFF_VIEW = $(HANDOFF_DIR)/$$level/$${level}_$$corner.lib
 HANDOFF_SPEF = $(HANDOFF_DIR)/$$level/$${level}_$$corner.spef
 
-.PHONY: handoff-check handoff-view-check handoff-parasitics-check handoff-spare-check test-handoff-check
+.PHONY: handoff-check handoff-view-check handoff-parasitics-check handoff-spare-check handoff-reference-check \
+    test-handoff-check
+handoff-reference-check: $(HANDOFF_DIR)/MANIFEST.txt
+	$(call reference_check,$(HANDOFF_DIR),$(HANDOFF_CHECK_LEVELS),$(HANDOFF_CHECK_MODES),$(HANDOFF_CHECK_DIR))
+
 handoff-view-check: $(HANDOFF_DIR)/MANIFEST.txt
 	$(call view_check,$(HANDOFF_DIR),$(HANDOFF_CHECK_LEVELS),$(HANDOFF_CHECK_CORNERS),$(HANDOFF_CHECK_MODES),$(HANDOFF_CHECK_DIR),$(HANDOFF_VIEW))
 
@@ -188,13 +213,15 @@ handoff-check: $(HANDOFF_DIR)/MANIFEST.txt
 	( $(call view_check,$(HANDOFF_DIR),$(HANDOFF_CHECK_LEVELS),$(HANDOFF_CHECK_CORNERS),$(HANDOFF_CHECK_MODES),$(HANDOFF_CHECK_DIR),$(HANDOFF_VIEW)) ) || status=1; \
 	( $(call parasitics_check,$(HANDOFF_DIR),$(HANDOFF_CHECK_LEVELS),$(HANDOFF_CHECK_CORNERS),$(HANDOFF_CHECK_MODES),$(HANDOFF_CHECK_DIR),$(HANDOFF_SPEF)) ) || status=1; \
 	$(spare_list_checks) \
+	( $(call reference_check,$(HANDOFF_DIR),$(HANDOFF_CHECK_LEVELS),$(HANDOFF_CHECK_MODES),$(HANDOFF_CHECK_DIR)) ) || status=1; \
 	$(if $(GRADE),,$(foreach grade,$(GRADES),$(MAKE) --no-print-directory GRADE=$(grade) handoff-check || status=1;)) \
 	exit $$status
 
-# both checks must pass on good input and fail on a wrong one: the partition at the
+# the checks must pass on good input and fail on a wrong one: the partition at the
 # fast corner, read through its fast view and then its slow one, and timed on the
 # sign-off's fast parasitics and then on its slow ones, whose capacitance is 1.12/0.88
-# times as large
+# times as large; and the partition's func SDC as handed off, then a copy that counts
+# from another register, in a hand-off folder that is otherwise the real one
 HANDOFF_TEST_DIR := $(HANDOFF_CHECK_DIR)/test
 HANDOFF_TEST_REPORT := epe_channel/fast_1p32V_m40C/func
 
@@ -209,4 +236,18 @@ test-handoff-check: $(HANDOFF_DIR)/MANIFEST.txt
 	    echo "the parasitics check passed slow parasitics at the fast corner"; exit 1; \
 	fi
 	grep -A3 '^FAIL' $(HANDOFF_TEST_DIR)/wrong_spef/$(HANDOFF_TEST_REPORT).parasitics.rpt
-	@echo "test-handoff-check: both checks pass the right input and fail the wrong one"
+	( $(call reference_check,$(HANDOFF_DIR),epe_channel,func,$(HANDOFF_TEST_DIR)/right_reference) )
+	rm -rf $(HANDOFF_TEST_DIR)/wrong_reference
+	mkdir -p $(HANDOFF_TEST_DIR)/wrong_reference/handoff/epe_channel
+	ln -s $(abspath $(HANDOFF_DIR))/epe_channel/epe_channel.v $(abspath $(HANDOFF_DIR))/epe_channel/epe_channel_slow_1p08V_125C.spef \
+	    $(HANDOFF_TEST_DIR)/wrong_reference/handoff/epe_channel/
+	python3 tests/cases/reference_pin_bad.py $(HANDOFF_DIR)/epe_channel/epe_channel.func.sdc \
+	    $(HANDOFF_TEST_DIR)/wrong_reference/handoff/epe_channel/epe_channel.func.sdc $(HANDOFF_DIR)/epe_channel/epe_channel.v \
+	    > $(HANDOFF_TEST_DIR)/wrong_reference/pins.txt
+	if ( $(call reference_check,$(HANDOFF_TEST_DIR)/wrong_reference/handoff,epe_channel,func,$(HANDOFF_TEST_DIR)/wrong_reference) ); then \
+	    echo "the reference check passed an SDC that counts from another register"; exit 1; \
+	fi
+	read named other < $(HANDOFF_TEST_DIR)/wrong_reference/pins.txt; \
+	grep -F -- "FAIL: epe_channel func: the SDC counts from $$other, the routed slow-corner arrivals give $$named" \
+	    $(HANDOFF_TEST_DIR)/wrong_reference/epe_channel/reference/func.rpt
+	@echo "test-handoff-check: the view, parasitics and reference checks pass the right input and fail the wrong one"

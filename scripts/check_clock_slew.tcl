@@ -7,8 +7,7 @@ set mode $::env(MODE)
 set corner $::env(CORNER)
 set ::clock_tree_built 1
 set ::env(STAGE_IN) $::env(CHECK_DB)
-stage_open [list $corner] [set sdc_$mode]
-read_spef $::env(CHECK_SPEF)
+stage_open_routed [list $corner] [set sdc_$mode] $::env(CHECK_SPEF)
 set limit $eol::clock_transition
 
 # every pin on the clock network: the port, buffers, clock gates and the clock pins of

@@ -6,8 +6,7 @@ source flow/channel/config.tcl
 set corner $::env(CORNER)
 set ::clock_tree_built 1
 set ::env(STAGE_IN) $::env(CHECK_DB)
-stage_open [list $corner] $sdc_func
-read_spef $::env(CHECK_SPEF)
+stage_open_routed [list $corner] $sdc_func $::env(CHECK_SPEF)
 
 proc worst_slack {side args} {
     set paths [find_timing_paths {*}$args -path_delay $side -group_path_count 1]

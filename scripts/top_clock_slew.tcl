@@ -3,8 +3,7 @@ source flow/common/clock_nets.tcl
 
 set corner $::env(CORNER)
 set ::clock_tree_built 1
-top_open_modes [list $corner]
-read_spef $::env(SPEF)
+top_open_modes [list $corner] $::env(SPEF)
 set limit $eol::clock_transition
 
 # every pin on the top's clock nets: the port, the tree's buffers, the registers' and

@@ -39,10 +39,12 @@ $(eval $(call channel_stage,13_eco,$(CHANNEL)/12_detail_route/12_detail_route.od
 $(eval $(call channel_stage,14_fill,$(CHANNEL)/13_eco/13_eco.odb))
 $(CHANNEL)/14_fill/key: flow/channel/fill.json
 
-# final layout, netlist, constraints and parasitics. the parasitics are extracted from
+# final layout, netlist, parasitics and constraints. the parasitics are extracted from
 # the DEF by OpenROAD's extractor (tools/README.rst gives the reason). the extraction
 # rules are nominal, so each corner's parasitics are scaled as the sign-off scales them:
-# capacitance times 1.12 at the slow corner and 0.88 at the fast one
+# capacitance times 1.12 at the slow corner and 0.88 at the fast one. the constraints of
+# both modes are written last, on the slow corner's parasitics, so that their port
+# budgets count from the routed tree's mean clock arrival
 CHANNEL_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 CHANNEL_SPEF := $(foreach corner,$(CHANNEL_CORNERS),$(CHANNEL)/handoff/epe_channel_$(corner).spef)
 CHANNEL_HANDOFF := $(CHANNEL)/final/epe_channel.odb $(CHANNEL)/final/epe_channel.def $(CHANNEL)/final/epe_channel.v \
@@ -53,7 +55,8 @@ spef_scale = $(if $(findstring slow,$(1)),1.12,$(if $(findstring fast,$(1)),0.88
 # the routed and filled layout, which a metal-only ECO replaces
 CHANNEL_ROUTED ?= $(CHANNEL)/14_fill/14_fill.odb
 
-$(CHANNEL)/final/key: flow/channel/final.tcl scripts/extract_spef.tcl scripts/scale_spef.py $(CHANNEL_SETTINGS) \
+$(CHANNEL)/final/key: flow/channel/final.tcl flow/channel/handoff_sdc.tcl scripts/extract_spef.tcl scripts/scale_spef.py \
+    $(CHANNEL_SETTINGS) \
     constraints/epe_channel.shift.sdc $(CHANNEL_ROUTED) FORCE
 	$(call write_key)
 
@@ -64,6 +67,9 @@ $(CHANNEL_HANDOFF) &: $(CHANNEL)/final/key
 	    $(OPENROAD) -no_init -exit scripts/extract_spef.tcl > $(@D)/extract.log 2>&1 || { tail -20 $(@D)/extract.log; exit 1; }
 	$(foreach corner,$(CHANNEL_CORNERS),python3 scripts/scale_spef.py $(call spef_scale,$(corner)) \
 	    $(@D)/epe_channel.spef $(CHANNEL)/handoff/epe_channel_$(corner).spef;)
+	STAGE_IN=$(@D)/epe_channel.odb HANDOFF_DIR=$(CHANNEL)/handoff SPEF=$(CHANNEL)/handoff/epe_channel_slow_1p08V_125C.spef \
+	    $(call layout,flow/channel/handoff_sdc.tcl,$(@D)/handoff_sdc.log)
+	grep -ho -- '-reference_pin [^]]*]' $(CHANNEL)/handoff/epe_channel.func.sdc $(CHANNEL)/handoff/epe_channel.shift.sdc | sort | uniq -c
 
 # the GDS, streamed from the DEF's own folder with the cells' and SRAMs' layouts, and
 # then given its Activ and GatPoly fill, which the database has no layers for

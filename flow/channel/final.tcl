@@ -1,18 +1,14 @@
 source flow/common/stage.tcl
 source flow/channel/config.tcl
 
-# the layout, its netlist and the constraints of both modes as the tree left them
-set ::clock_tree_built 1
+# the routed layout and its netlist. the hand-off constraints follow the extraction
+# (handoff_sdc.tcl), since their port budgets need the routed layout's parasitics
 set folder $::env(STAGE_DIR)
 set handoff $::env(HANDOFF_DIR)
 file mkdir $handoff
-stage_open_modes {slow} [dict create func $sdc_func shift $sdc_shift]
+read_db $::env(STAGE_IN)
 
 write_db $folder/$design.odb
 write_def $folder/$design.def
 write_verilog $folder/$design.v
 write_verilog $handoff/$design.v
-foreach mode {func shift} {
-    set_mode $mode
-    write_sdc -digits 4 $handoff/$design.$mode.sdc
-}

@@ -8,11 +8,11 @@ set mode $::env(MODE)
 if {[info exists ::env(TIMING_SPEF)]} {
     set ::clock_tree_built 1
 }
-stage_open [list $corner] [set sdc_$mode]
 if {[info exists ::env(TIMING_SPEF)]} {
     lassign [dict get $kit_corners $corner] cells
-    read_spef [string map [list CORNER $cells] $::env(TIMING_SPEF)]
+    stage_open_routed [list $corner] [set sdc_$mode] [string map [list CORNER $cells] $::env(TIMING_SPEF)]
 } else {
+    stage_open [list $corner] [set sdc_$mode]
     estimate_parasitics -placement
 }
 

@@ -40,6 +40,16 @@ proc stage_open {corners sdc} {
     stage_constraints $sdc
 }
 
+# a routed layout at one mode: its parasitics are read before the constraints, whose
+# port budgets count from the register nearest the mean clock arrival of the tree as
+# those parasitics time it
+proc stage_open_routed {corners sdc spef} {
+    stage_libraries $corners
+    read_db $::env(STAGE_IN)
+    read_spef $spef
+    stage_constraints $sdc
+}
+
 # every mode in a scene for each corner, so that repairs see the scan paths too
 proc stage_open_modes {corners modes} {
     stage_libraries $corners

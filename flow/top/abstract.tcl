@@ -33,6 +33,7 @@ if {$corner eq "lef"} {
     lassign [dict get $kit_corners $corner] cells
     read_liberty -corner $corner $partition_views/${partition}_$cells.lib
     read_db $::env(STAGE_IN)
+    read_spef $handoff/${design}_$cells.spef
     stage_constraints $sdc_func
 
     # scan_en is freed from the mode's case analysis, as in the partition's view, so
@@ -41,6 +42,5 @@ if {$corner eq "lef"} {
     # nothing, since its arcs to the scan flops exist once scan_en is free. the
     # integration holds scan_en at 0 in mode func
     unset_case_analysis [get_ports scan_en]
-    read_spef $handoff/${design}_$cells.spef
     write_timing_model -corner $corner -library_name ${design}_$cells $folder/${design}_$cells.lib
 }

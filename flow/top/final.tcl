@@ -14,9 +14,8 @@ if {$corner eq "layout"} {
     exit
 }
 
-top_open_modes [list $corner]
 lassign [dict get $kit_corners $corner] cells
-read_spef $folder/${design}_$cells.spef
+top_open_modes [list $corner] $folder/${design}_$cells.spef
 
 foreach mode {func shift} {
     set scene ${mode}_$corner

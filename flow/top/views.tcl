@@ -18,9 +18,15 @@ proc top_corner_libs {corner} {
 }
 
 # both modes, each in a scene for each corner, so that repairs see the shift paths too
-proc top_open_modes {{corners {}}} {
+# SPEF, where given, holds the routed layout's parasitics at the one corner given: they
+# are read before the constraints of both modes, whose port budgets count from the
+# register nearest the mean clock arrival of the tree as those parasitics time it
+proc top_open_modes {{corners {}} {spef {}}} {
     if {![llength $corners]} {
         set corners $::corners
+    }
+    if {$spef ne "" && [llength $corners] != 1} {
+        error "parasitics are read at one corner, not at $corners"
     }
     stage_libraries $corners
     foreach corner $corners {
@@ -28,12 +34,25 @@ proc top_open_modes {{corners {}}} {
         read_liberty -corner $corner $::partition_views/${::partition}_$cells.lib
     }
     read_db $::env(STAGE_IN)
-    dict for {mode sdc} [list func $::sdc_func shift $::sdc_shift] {
-        set_mode $mode
-        foreach corner $corners {
-            define_scene ${mode}_$corner -mode $mode -liberty [top_corner_libs $corner]
+    set modes [list func $::sdc_func shift $::sdc_shift]
+    if {$spef ne ""} {
+        dict for {mode sdc} $modes {
+            set_mode $mode
+            define_scene ${mode}_$corners -mode $mode -liberty [top_corner_libs $corners]
         }
-        stage_constraints $sdc $mode
+        read_spef $spef
+        dict for {mode sdc} $modes {
+            set_mode $mode
+            stage_constraints $sdc $mode
+        }
+    } else {
+        dict for {mode sdc} $modes {
+            set_mode $mode
+            foreach corner $corners {
+                define_scene ${mode}_$corner -mode $mode -liberty [top_corner_libs $corner]
+            }
+            stage_constraints $sdc $mode
+        }
     }
     set_mode func
     set_routing_layers -signal $::signal_layers -clock $::clock_layers
