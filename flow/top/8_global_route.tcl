@@ -19,7 +19,7 @@ global_route -congestion_report_file $folder/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
-repair_design
+repair_design -slew_margin $repair_slew_margin
 repair_timing -setup
 repair_timing -hold -hold_margin $hold_margin
 band_adopt

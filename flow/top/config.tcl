@@ -61,6 +61,10 @@ set clock_cluster_size 8
 set clock_cluster_diameter 60.0
 set clock_max_skew 0.08
 set hold_margin 0.05
+# transitions are repaired on the global route's wires to 10% under the limit, since the
+# extraction reads long nets slower than that estimate: a buf_1 that the repair left
+# driving four pins over a long wire read 0.81 ns at the sign-off, over the 0.8 ns limit
+set repair_slew_margin 10
 
 # routing
 set signal_layers Metal2-TopMetal1
