@@ -32,30 +32,30 @@ epe_channel-g160,wire_length_um,441608
 epe_top,bench_cycles,4014
 epe_top,bench_latency_cycles,10
 epe_top,bench_samples_per_clock,16
-epe_top,cell_area_um2,232312
+epe_top,cell_area_um2,231871
 epe_top,core_area_um2,986569
 epe_top,die_area_um2,4.18715e+06
 epe_top,excepted_endpoints,0
 epe_top,exceptions,1
-epe_top,hold_slack_ns,0.140921
+epe_top,hold_slack_ns,0.142016
 epe_top,period_ns,7.142
-epe_top,power_mw,87.3773
-epe_top,setup_slack_ns,2.29227
+epe_top,power_mw,87.2352
+epe_top,setup_slack_ns,2.29065
 epe_top,synth_cells,4380
 epe_top,timed_endpoints,15905
-epe_top,wire_length_um,2.10478e+06
+epe_top,wire_length_um,2.10511e+06
 epe_top-g160,bench_cycles,4014
 epe_top-g160,bench_latency_cycles,10
 epe_top-g160,bench_samples_per_clock,16
-epe_top-g160,cell_area_um2,233934
+epe_top-g160,cell_area_um2,233595
 epe_top-g160,core_area_um2,986569
 epe_top-g160,die_area_um2,4.18715e+06
 epe_top-g160,excepted_endpoints,0
 epe_top-g160,exceptions,1
-epe_top-g160,hold_slack_ns,0.143624
+epe_top-g160,hold_slack_ns,0.14374
 epe_top-g160,period_ns,6.25
-epe_top-g160,power_mw,101.91
-epe_top-g160,setup_slack_ns,1.41946
+epe_top-g160,power_mw,101.828
+epe_top-g160,setup_slack_ns,1.42979
 epe_top-g160,synth_cells,4385
 epe_top-g160,timed_endpoints,15905
-epe_top-g160,wire_length_um,2.10112e+06
+epe_top-g160,wire_length_um,2.10111e+06
