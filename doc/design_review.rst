@@ -251,12 +251,13 @@ sign-off reports of release 1.0 (run r03).
        trunk reports left it out and still showed no failure.
      - high
      - Each advanced SRAM clock leaves the tree through a buffer of its own
-       at the tap point. A tree net that drives any buffer or clock gate is a
-       trunk net, and both trunk checks fail a trunk net that also reaches a
-       clock pin.
+       at the tap point. A tree net that drives any buffer, clock gate or
+       partition ``clk`` pin is a trunk net, and both trunk checks fail a
+       trunk net that also reaches a register's or SRAM's clock pin.
      - Trunk reports of both grades in ``make signoff``, and ``make
-       test-trunk-check``, which hangs an SRAM clock pin and a partition
-       ``clk`` pin on the root net and expects each check to fail there.
+       test-trunk-check``, which hangs an SRAM clock pin and a top port
+       register's clock pin on the root net and expects each check to fail
+       there.
    * - G2
      - The locked period of 7.142 ns binds first, so a grade that closed only
        at 6.9 ns would still pass.

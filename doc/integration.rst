@@ -106,9 +106,11 @@ Constraints
 ~~~~~~~~~~~
 
 The hand-off SDCs are written by ``write_sdc`` in the last session that
-times the routed level, at the slow corner. For the partition this is its
-final stage (``flow/channel/final.tcl``), for the top the session that
-writes its abstract (``flow/top/abstract.tcl``). They hold the clock and its
+times the routed level, at the slow corner, with that corner's extracted
+parasitics read before the constraints of both modes. For the partition this
+is the session that follows its extraction (``flow/channel/handoff_sdc.tcl``),
+for the top the session that writes its abstract (``flow/top/abstract.tcl``).
+They hold the clock and its
 uncertainty, the driving cell and loads, the derates and transition limits
 as numbers, the case analysis of ``scan_en`` in ``func``, and the port
 delays.
@@ -116,7 +118,9 @@ delays.
 The source constraints count each port delay from the mean clock arrival at
 the level's registers (`Port budgets`_). ``write_sdc`` writes each such delay
 with a ``-reference_pin`` instead, the clock pin of the register nearest
-that mean at the slow corner. At the fast corner this pin can lie a few ps
+that mean on the routed tree at the slow corner; ``make handoff-check``
+compares it with the register that the hand-off netlist and slow parasitics
+give. At the fast corner this pin can lie a few ps
 from that corner's mean, and a budget read there counts from the pin rather
 than from the mean. Because the reference pin lies inside the level, these
 files apply to the netlist with its SPEF and not to the Liberty view.
@@ -866,8 +870,8 @@ Checked, for both grades:
   both modes (``scripts/check_clock_slew.tcl``,
   ``scripts/top_clock_slew.tcl``),
 - layers and widths of the clock trunk nets of both levels, where a trunk
-  net is every tree net that drives a buffer or clock gate and fails if it
-  also reaches a clock pin (``scripts/check_clock_trunk.tcl``,
+  net is every tree net that drives a buffer, a clock gate or a partition's
+  ``clk`` pin and fails if it also reaches a register's or SRAM's clock pin (``scripts/check_clock_trunk.tcl``,
   ``scripts/top_trunk_report.tcl``, and ``make test-trunk-check`` for a
   failing case),
 - the clock arrival at every port register of both levels, within 2% of the

@@ -414,7 +414,9 @@ Clock, scan and power
 
 The clock enters at the middle of the spine's north edge. Trunk nets, from the
 root to the last buffer before the leaves, run on Metal4 and Metal5 at double
-width and spacing at both levels. Each partition's tree is balanced by the top
+width and spacing at both levels. At the top, the net into each partition's
+``clk`` pin is a trunk net, since the partition's own root buffer and tree lie
+behind the pin. Each partition's tree is balanced by the top
 against the latency that its timing views give. At the top, the registers of
 the north and of the south port band each hang from one buffer at the band's
 centre, and the tree below that buffer spans its band alone, so the registers

@@ -385,6 +385,27 @@ worst; in revision D's layout that leaf also clocks the ``sh_run`` register,
 which came out worst, so the case now requires the worst register to be one
 of the slowed leaf's, which it lists.
 
+Clock trunks into the partitions and hand-off references
+--------------------------------------------------------
+
+The top's trunk report (``scripts/top_trunk_report.tcl``, in ``make
+top-signoff-scripts`` at both grades) takes the net into each partition's
+``clk`` pin as a trunk net, judges its rule, layers, widths and spacing like
+every other trunk net, and fails where a partition's clock pin hangs on no
+trunk net. ``make test-trunk-check`` has three top cases, each of which must
+fail on its own net alone: a port register's clock pin moved onto the root
+net (a trunk net that reaches a register), the rule taken off the net into
+``u_ch0/clk`` (``test-trunk-rule``), and fill beside the root net's longest
+wire.
+
+``make handoff-check`` compares the ``-reference_pin`` of each level's
+hand-off SDC, in both modes, with the register that the hand-off netlist and
+the slow corner's hand-off parasitics give (``scripts/check_reference_pin.tcl``,
+one level and mode a session, at each grade). ``make test-handoff-check``
+gives it a copy of the partition's ``func`` SDC whose reference is another
+register (``tests/cases/reference_pin_bad.py``), which must fail on that
+line.
+
 Closing packets
 ---------------
 
