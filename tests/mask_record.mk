@@ -1,5 +1,5 @@
-MASK_RECORD ?= runs/revision_d_masks.csv
-LAYOUT_RECORD ?= runs/revision_d_layouts.sha256
+MASK_RECORD ?= runs/revision_e_masks.csv
+LAYOUT_RECORD ?= runs/revision_e_layouts.sha256
 
 .PHONY: mask-record
 
