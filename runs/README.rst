@@ -404,6 +404,27 @@ in brackets.
      - 0
      - 125,174 (49.09%) at 140 MHz
      - r14_release_1_5
+   * - d03
+     - revision E: revision D's partition, the top routed again with the
+       trunk rule into the partitions' ``clk`` pins
+     - both levels of both grades, whole sign-off; record rows renewed
+     - +0.854 / +0.193
+     - 0
+     - +0.120 / +0.123
+     - 5 / 1
+     - 0
+     - 125,174 (49.09%) at 140 MHz
+     - r15_release_1_6
+   * - r15
+     - revision E, clean checkout of 869d6ab
+     - both levels of both grades, SIGNOFF PASS and release runs PASS
+     - +0.854 / +0.193
+     - 0
+     - +0.120 / +0.123
+     - 5 / 1
+     - 0
+     - 125,174 (49.09%) at 140 MHz
+     - r15_release_1_6
 
 g01 to g03 are runs of the 160 MHz grade, timed at 6.250 ns; where two
 figures stand, the first is the partition's and the second the top's. e03
@@ -414,7 +435,8 @@ MHz ECO's and the second the 160 MHz ECO's.
 
 p00 to p03 are the builds of revision C's power steps, each at both grades,
 and r13 the clean run of revision C; d01 and d02 are the working builds of
-revision D's outline and r14 its clean run;
+revision D's outline and r14 its clean run; d03 is the working build of
+revision E, whose partition is revision D's, and r15 its clean run;
 where two figures stand, the first is the 140 MHz partition's and the second
 the 160 MHz partition's, and the overflow is that of the partition's own
 global route, which detailed routing cleared.
@@ -529,3 +551,11 @@ Records of other kinds:
        record rows, both hand-offs, the recorded DEF hashes and mask
        digests, utilization by stage and grade, power against release 1.4,
        the 160 MHz paths, and the rebuild of release 1.4 in a fresh clone
+   * - r15_release_1_6
+     - release 1.6, revision E signed off: the trunk report on release 1.5's
+       tops and on revision E's, the hand-off SDC references before and
+       after, run d03's failed first sign-off, one ``make signoff`` of a
+       clean checkout (all four SIGNOFF PASS), the four release runs, the
+       record rows, both hand-offs, the recorded DEF hashes and mask
+       digests, power against release 1.5, a traced reset, and the rebuild
+       of release 1.5 in a fresh clone
