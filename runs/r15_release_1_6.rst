@@ -253,7 +253,9 @@ CI
 ``.ci/run`` on a fresh clone with an empty home passed all 11 steps in 4 min
 0 s at 869d6ab (the commit of run r15), with no lock beside it, and in 3 min
 56 s at 0b1a0e1 with the specification's lock beside the clone, where the
-lock check passed at every configuration.
+lock check passed at every configuration, and in 3 min 58 s at 2a581ce, the
+commit of this record and of the README's figures, also with the lock
+beside it.
 
 Failed or unchecked
 -------------------
